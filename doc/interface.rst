@@ -387,7 +387,7 @@ A drop of any cause clears the valid bit at once and sets the entry's report-pen
 bit. One pending drop report, the lowest index first, is pushed in each cycle that
 has no spawn or move push and an entry that is neither full nor reserved. The entry
 becomes free when its report has been pushed. No report is ever lost under
-backpressure, and the FIFO holds 16 entries.
+backpressure, and the FIFO holds 32 entries.
 
 Spawn and move reports leave in the order of their push cycles. A drop report can be
 delayed by backpressure, so its place among other reports is free, except that it

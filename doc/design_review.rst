@@ -1,0 +1,169 @@
+Lupus-EFT design review
+=======================
+
+The architecture was reviewed against the requirements before design work, by
+working concrete cases through it, and each finding below was shown with its failing
+case. Every finding is fixed in the design as "Lupus-EFT interface" and "Lupus-EFT
+plan" now state it. A second review worked the cases S1 to S4 through the design,
+and the design as specified handles each of them.
+
+Testbench runs are selected by ``+test=NAME``. None of the runs in the tables has
+been made yet, so every one of them is not yet run.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - Ticks compared as newer when ``(a - b) mod 2^15`` is 1 to 16383. The cleared
+       tick 0 then beats every event tick from 16385 to 32767, so a reset at sensor
+       time 40,000 us (tick 20,000) leaves the surface blind for about 25 ms, and a
+       pixel hit again 40 ms later keeps its old tick. Circle ticks 0, 11000 and
+       22000 have no newest.
+     - high
+     - The code ``{0, 0}`` is empty and always replaced. A stored tick 1 to 255
+       ticks ahead of the event's tick is newer, an equal one is kept, and every
+       other one is older by its age. The merge, the corner test and the weights
+       share this one order.
+     - ``ticks``
+   * - R2
+     - A ring reset alone returned the configuration toggle to 0, so the core loaded
+       the defaults and, with origin 0, dropped every event of its region. A core
+       reset alone after two ring writes saw no toggle edge and kept the defaults.
+     - high
+     - The core pulls its copy by a request and acknowledge handshake after its own
+       reset and on every edge of the synchronized write flag. The synchronized ring
+       reset re-arms the edge detector without a load.
+     - ``ring_resets``
+   * - R3
+     - With ``trk_ready`` held low and the FIFO full, a warp moves a track from
+       x = 127.5 to 128.0, out of the region, or drops 16 tracks at once, and the
+       drop reports have no room.
+     - high
+     - A drop sets a report-pending bit on its entry. The report is pushed when the
+       FIFO has room, and the entry stays taken until then. Each event reserves one
+       entry at acceptance for its spawn or move report.
+     - ``backpressure``
+   * - R4
+     - A track moves to 41 in the cycle before a warp of +2 pixels commits. The
+       commit writes 42 (move lost) or keeps 41 (warp lost) where 43 is right, and a
+       spawn in that cycle is never checked against the warped positions.
+     - medium
+     - The table changes only in fixed phases of a slot. A warp commits in phase 4 of
+       the first slot at or after ``w + 32`` with no spawn or move write, and a later
+       move adds its shift to the warped position.
+     - ``warp_order``
+   * - R5
+     - The requirements drop a track that moves within 16 pixels of an older one.
+       When the older track moves next to a younger one, a literal reading keeps
+       both, and an event can then need two or three templates in one slot.
+     - medium
+     - After a move or a warp the younger of every pair within 16 is dropped, stated
+       as a reading of the requirements.
+     - ``separation``
+   * - R6
+     - The rate counted from reset gives 197.4 Mev/s over 20,000 cycles without a
+       spawn, because the sweep and the synchronizer count, and the peak is exactly
+       one event per slot.
+     - medium
+     - The rate counts from the first acceptance after the sweep to the end of the
+       last accepted event's slot. No bubble other than a patch slot is allowed, and
+       the FIFO holds 32 entries, so ``ev_ready`` stays high while reports are taken,
+       even through a warp that drops every track ("Lupus-EFT plan", section
+       Sizes and margins).
+     - ``workload``: ``FIGURE rate_mevps`` and the bubble assertion
+   * - R7
+     - A 14 um channel held two banks' 1,324 registers and their logic, 61 to 82%
+       full before repair. The 512 merge bits climbing 40 um and about 290 window and
+       patch bits met about 500 free vertical tracks.
+     - high
+     - Channels are 20 um wide. Only the read-data register with its row select, the
+       merge, the write-data register and the address logic stand in them. The
+       window slices and the quantizers stand in the south band.
+     - Channel density and congestion of the first placement, with global-route
+       overflow, in its run record in runs/ (not yet run)
+   * - R8
+     - A 50 ps SRAM clock offset of buffers at SS is about 28 ps at FF. With
+       ``SDFH`` clock-to-QN at about 43 ps, the SRAM's 50 ps hold and 8 ps
+       uncertainty leave about 4 ps on an average leaf and fail on early ones.
+     - medium
+     - The SRAM clock branch is at least 45 ps early at FF (about 80 ps at SS), and
+       every SRAM input has room for two hold cells in the channel.
+     - FF hold at the SRAM input pins after the clock tree, with the count of hold
+       cells there (not yet run)
+   * - R9
+     - The 49,500 synthesized cells grow by scan-shift hold buffers (about 3,200),
+       the clock tree, port buffers and repair to about 57,000 placed at 16 tracks.
+     - medium
+     - The target counts placed cells. ``N_TRACKS`` is set within 12 to 20 from the
+       first synthesis count, and the planned size is corrected if it is still off.
+     - First synthesis and placement counts with the ``N_TRACKS`` decision, in the
+       run record in runs/ (not yet run)
+   * - R10
+     - With a synchronous reset on the ready flip-flop, an event was accepted in the
+       cycle in which ``rst_n`` fell and was lost inside logic in reset. A ring frame
+       in the first cycle after ``ring_rst_n`` rose was dropped by a synchronizer.
+     - medium
+     - The ready flip-flops clear one cycle before the core logic resets, so no
+       transfer is taken while the logic behind it is in reset. ``ring_rst_n`` is a
+       synchronous ring input with the 5 ns budget, so the first frame after release
+       is taken.
+     - ``resets``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome in this design
+     - Covered by
+   * - S1
+     - A warp commit between a spawn's range check and its table write breaks the
+       17-pixel spacing. Track T is at (40,100) and a warp shifts x by +5. A corner
+       at (60,100) is checked in the last cycle of a slot, the warp commits in that
+       cycle, and the spawn is written unwarped in the next slot, 15 pixels from T.
+     - medium
+     - A spawn is checked in phase 0 and written in phase 1 of the same slot. A
+       commit falls only in phase 4 of a slot without a spawn or move write, so it
+       never falls between a check and its write. A move written after a commit adds
+       its shift to the warped position.
+     - ``warp_order``
+   * - S2
+     - One move can change three tracks, where the warp commit relied on one change
+       a slot. A (oldest) is at (50,50), B at (67,50) and C at (50,67). A moves by
+       (+1,+1), and B and C are dropped. D, the youngest, is within 16 only of C's
+       shadow position.
+     - medium
+     - The warp unit keeps a close matrix for every pair of tracks and masks it with
+       the valid bits at the start of the commit cycle. D survives and C stays
+       dropped. The number of drops in a slot is not limited.
+     - ``separation``
+   * - S3
+     - An asynchronous reset assertion changes ``ev_ready`` and ``warp_ready`` too
+       close to the sender's clock edge (``rst_n`` falls 200 ps before an edge).
+     - high
+     - ``rst_n`` is sampled by a two-stage synchronizer for assertion and release.
+       The ready flip-flops clear first, at a clock edge, and the logic resets one
+       cycle later. An event accepted before the ready falls is discarded by the
+       reset.
+     - ``resets``
+   * - S4
+     - An older event overwrote a newer one within one 2 us tick. ON at 101 us is
+       stored as tick 50, then OFF at 100 us (tick 50) replaces it.
+     - medium
+     - A stored pixel with an equal tick is kept. Only an empty or older pixel is
+       replaced.
+     - ``ticks``

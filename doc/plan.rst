@@ -1,0 +1,368 @@
+Lupus-EFT plan
+==============
+
+Lupus-EFT is one flat ASAP7 macro built for 1.0 GHz at the SS corner (0.63 V,
+100 C). Eight 256 x 256 SRAM banks hold the surface of active events for a
+128 x 256 pixel region, and a 64 x 256 SRAM holds the track templates. Every
+accepted event is merged into the surface and tested for a corner, and then it
+scores, moves or spawns a track. The core takes one event per slot of five cycles
+and never stalls after ingress, so every step sits a fixed number of cycles after
+the event's acceptance. What is seen at the ports and ring registers is specified
+in "Lupus-EFT interface", and the buses between the units in "Lupus-EFT units and
+internal interfaces". The macro aims at about 50,000 placed cells.
+
+Pipeline
+--------
+
+The surface side takes the event in, reads and merges the surface, and runs the
+corner test. The track side holds the table, the scores and the templates, and
+handles spawns, moves, drops, warps and reports. The two sides meet at the check
+cycle ``T = a + 20``.
+
+=================================================  ========  ==================================================
+Unit                                               Side      Holds
+=================================================  ========  ==================================================
+``surface_sequencer``                              surface   event ingress register, region check and tick,
+                                                             slot phase, static bank schedule, clear sweep,
+                                                             patch slots, ``ev_ready``
+``surface_bank`` (8)                               surface   one ``lupus_sram_256x256``, address and control
+                                                             registers, read-data register, row select,
+                                                             own-word merge, write-data register, window slice
+                                                             register, 2-bit weight quantizer
+``corner_detector``                                surface   window assembly from the nine column slices,
+                                                             circle ranks, arc tests, the ``evt_*`` registers
+``track_table``                                    track     ``N_TRACKS`` entries (valid, position, birth
+                                                             order, count, last tick, nine scores, armed,
+                                                             report pending), one range comparator pair and
+                                                             one score adder set per entry
+``track_update``                                   track     ``lupus_sram_64x256``, template reads, weights at
+                                                             the nine shifts, move choice, separation, region
+                                                             and inactivity drops, report generation
+``spawn_unit``                                     track     free-entry choice, spawn write, ``spawn_*`` to
+                                                             the surface side, template writes
+``warp_unit``                                      track     warp ingress register, four multipliers, shadow
+                                                             positions, close matrix, commit
+``report_fifo``                                    track     32 entries, reservation count, ``trk_*`` port
+                                                             registers
+``config_ring``                                    ring      ring framing and forwarding, registers 0x00 to
+                                                             0x12, configuration and status handshakes
+``lupus_sram_256x256``, ``lupus_sram_64x256``      wrapper   the ``fakeram7`` macros
+``lupus_clock_gate``                               wrapper   ``ICGx1`` with its test enable on ``scan_en``
+``lupus_sync``                                     wrapper   two-stage synchronizer
+``lupus_reset_sync``                               wrapper   ``rst_n`` synchronizer, ``ports_enable`` and
+                                                             ``core_reset``
+``lupus_eft``                                      top       the units and nothing else
+=================================================  ========  ==================================================
+
+The surface banks are read in ``a + 3`` to ``a + 6``. Each bank cuts its words to a
+nine-row slice beside its pins, and the slices reach the hub two cycles later. The
+corner detector then has about ten cycles (to ``a + 19``) for the ranks, the pairwise
+compares and the arc tests, so each cycle holds one compare level.
+
+The latencies below are fixed by "Lupus-EFT interface" and the units note. They are
+gathered here because every unit is built around them.
+
+========================  ==========  ===================================================
+Cycle                     Phase       Step
+========================  ==========  ===================================================
+``a``                     0           acceptance, one report FIFO entry reserved
+``a + 3`` to ``a + 6``    3, 4, 0, 1  surface accesses, own word written in ``a + 6``
+``T = a + 20``            0           check against the table, ``evt_*`` valid
+``T + 1``                 1           spawn write and spawn report, template reads in
+                                      ``T + 1`` and ``T + 2``
+``T + 4``                 4           score add, or release of the reservation
+``T + 5``                 0           patch slot ``P`` after a spawn, surface reads in
+                                      ``T + 8`` to ``T + 11``
+``T + 7``                 2           move write and move report, drops after it in
+                                      ``T + 8``
+``T + 16``                1           ``patch_valid`` with the template
+``T + 18``, ``T + 19``    3, 4        template words ``2t`` and ``2t + 1`` written
+``T + 20``                0           the new track is armed and scores from this check
+========================  ==========  ===================================================
+
+A warp accepted in cycle ``w`` commits in the first phase-4 cycle at or after
+``w + 32`` whose slot has no spawn write and no move write. The 32 cycles cover one
+warped track per cycle for 20 tracks, the close matrix, and the recompute of a track
+that a spawn or move changed meanwhile.
+
+Memories
+--------
+
+==========  ====================  =====  ============  ==============================  ============
+Use         Macro                 Count  Size (um)     Access                          Power for IR
+==========  ====================  =====  ============  ==============================  ============
+surface     ``fakeram7_256x256``  8      33.25 x 84.0  one port, 256 x 256 bits, no    6 mW each
+                                                       write mask
+templates   ``fakeram7_64x256``   1      33.25 x 46.8  one port, 64 x 256 bits         3 mW
+==========  ====================  =====  ============  ==============================  ============
+
+Pixel ``(xl, yl)`` lies in bank ``xl mod 8`` at word ``16 (xl / 8) + yl / 16``, that
+is address ``{xl[6:3], yl[7:4]}``, and row ``r = yl mod 16`` holds its code
+``{polarity, tick}`` in bits ``16 r + 15`` down to ``16 r``. Without a write mask every
+merge is a read, merge and write of the whole word. The template layout is given in
+"Lupus-EFT interface", section Spawns. With at most 20 tracks the template SRAM uses
+40 of its 64 words.
+
+The macros come with a typical Liberty view only (read 218 ps, setup and hold 50 ps),
+so every SRAM timing and power figure in this note is an estimate. All signal pins
+are on the 84 um west edge on M4. In a bank ``rd_out`` spans 0.05 to 36.8 um and
+``wd_in`` 39.7 to 76.5 um from the bottom, with the address, enables and clock
+above 79.4 um. The M4 pins run horizontally, so the macros are placed in R0 or MY
+only.
+
+Clocks and resets
+-----------------
+
+============  =============  ==============  ================================================
+Clock         Period (func)  Period (shift)  Reaches
+============  =============  ==============  ================================================
+``clk``       1.0 ns         10 ns           core, SRAMs, event, warp and report ports
+``ring_clk``  10 ns          10 ns           ``config_ring`` and the ring ports
+============  =============  ==============  ================================================
+
+The clocks are asynchronous to each other. ``clk`` enters at the west edge and feeds
+one tree. The SRAM clock pins hang on an early branch along the north band, which
+lies right above the macros' clock pins, at least 45 ps ahead of the registers at FF
+and about 80 ps at SS. Each SRAM input keeps room for two hold cells in the channel,
+because an offset built of buffers shrinks at FF. Clock gates in
+``lupus_clock_gate`` switch the read-data, window, score and template registers.
+
+``lupus_reset_sync`` samples ``rst_n`` in two stages on ``clk``, for assertion and
+release alike, because an asynchronous assertion would move ``ev_ready`` and
+``warp_ready`` too close to the sender's clock edge. The second stage gives
+``ports_enable``, which clears the ready flip-flops at the next edge, and
+``core_reset`` follows one cycle later. A transfer taken before the ready falls is
+discarded by the reset. All other core registers reset synchronously, since no
+ASAP7 scan flip-flop has an asynchronous reset. After release the clear sweep writes
+the empty code to the eight banks in 256 cycles, the configuration is loaded, and
+then the readies rise.
+
+``ring_rst_n`` is a synchronous ring input with the 5 ns ring budget, so a frame
+whose first byte arrives in the first cycle after release is taken. Both ring ports
+are registered, so each instance passes a byte on after two ``ring_clk`` cycles.
+
+The core's configuration copy is loaded by a four-phase request and acknowledge
+handshake through ``lupus_sync``. A ring write to 0x00 to 0x06 toggles a write flag,
+which is synchronized into ``clk``. An edge of the flag, or the end of a core reset,
+raises the request. The ring side holds a snapshot of the registers and raises the
+acknowledge, and the core copies the snapshot, which has been stable for the two
+synchronizer cycles. The worst case is a write just after a snapshot, which waits for
+the running handshake to finish. Two crossings into ``ring_clk`` of up to 30 ns and
+three into ``clk`` of up to 3 ns come to about 70 ns with the registers, inside the
+100 cycles that the interface allows. The ring reset reaches the core through its
+own ``lupus_sync``, and while it is asserted the core re-arms its edge detector from
+the flag's current value without loading. The status counters go the other way by the same handshake,
+repeated continuously.
+
+Test
+----
+
+The design has full scan in eight ``clk`` chains and one ``ring_clk`` chain, so no
+chain mixes clocks. At the size estimate a ``clk`` chain holds about 1,400
+flip-flops. Flip-flops are swapped for ``SDFHx1`` after the floorplan and the chains
+are stitched by location after the first global placement. ``SDFH`` has only a QN
+output, so every chain inverts, and the shift simulation must allow for it. The clock
+gates take ``scan_en`` as their test enable. The ``lupus_reset_sync`` stages and the
+``lupus_sync`` stages stay off the chains, because their first stages capture
+``rst_n`` or another clock's signal, which no pattern can predict.
+
+Floorplan
+---------
+
+The die is 4:1. The surface banks stand upright in one row across the middle, four
+west and four east of the hub, in mirrored pairs (the west bank of a pair in MY, the
+east one in R0), so each pair faces its pins into a common channel of 20 um. The
+backs of neighbouring pairs face each other. The hub holds the template SRAM, the
+corner detector, the track side and the report FIFO. The ring logic and the reset
+synchronizers sit at the west end of the bands.
+
+::
+
+                         ev_*, warp_* (north, over the hub)
+     +---------------------------------------------------------------+
+     | north band, about 14 um: ingress, sequencer, address, clock   |
+     +----+--+----+----+--+----+-----------+----+--+----+----+--+----+
+   W | B0 |ch| B1 | B2 |ch| B3 |    hub    | B4 |ch| B5 | B6 |ch| B7 |
+   e | MY |  | R0 | MY |  | R0 | template, | MY |  | R0 | MY |  | R0 |
+   s |    |  |    |    |  |    | corners,  |    |  |    |    |  |    |
+   t |    |  |    |    |  |    | tracks    |    |  |    |    |  |    |
+     +----+--+----+----+--+----+-----------+----+--+----+----+--+----+
+     | south band, about 26 um: window slices, quantizers, FIFO      |
+     +---------------------------------------------------------------+
+                          trk_* (south, under the hub)
+     west edge: clk, rst_n, ring_*, scan_*
+
+Bank ``b`` is placed at position ``b`` from the west. The channel holds only the
+read-data registers, the row select, the merge, the write-data registers and the
+address registers, in bit-ordered slices of two flip-flops a row beside their pins.
+Only the nine-row slice (144 bits) of a bank leaves the channel. It goes down to the
+south band, where the window slice registers and the quantizers stand under the
+bank, and from there to the hub.
+
+Pins and layers:
+
+* ``ev_*`` and ``warp_*`` (158 pins) are on the north edge over the hub,
+* ``trk_*`` (50 pins) are on the south edge under the hub,
+* ``clk``, ``rst_n``, ``ring_*`` and ``scan_*`` (41 pins) are on the west edge,
+* signals route on M1 to M7,
+* the supply mesh uses M8 and M9, whose straps are the power pins, and it reaches
+  the SRAMs' M4 power stripes through M5 to M7, which are free over the macros.
+
+Sizes and margins
+-----------------
+
+Macro area:
+
+* banks: 8 x 33.25 x 84.0 = 22,344 um²,
+* template: 33.25 x 46.8 = 1,556 um²,
+* total ``A_macro`` = 23,900 um².
+
+We count utilization as standard cells after scan replacement plus macros, over the
+core, and start at 53%. The die is 4:1 with a margin of ``m = 2.16`` um (eight rows)
+on every side for the pins. For a standard-cell area ``A_cell`` the core height ``H``
+follows from
+
+``(A_macro + A_cell) / 0.53 = (4 (H + 2 m) - 2 m) H``
+
+and is rounded to whole rows of 0.27 um.
+
+====================  ====================  ==========  ==========
+``A_cell`` (um²)      ``A_core`` (um²)      Core (um)   Die (um)
+====================  ====================  ==========  ==========
+6,000                 56,415                482 x 117   486 x 122
+8,600                 61,321                502 x 122   507 x 127
+11,000                65,849                520 x 127   524 x 131
+====================  ====================  ==========  ==========
+
+The estimate of 49,500 cells gives ``A_cell``. About 11,700 of them are ``SDFHx1``
+at 0.365 um², and the rest average about 0.115 um², so
+``A_cell = 11,700 x 0.365 + 37,800 x 0.115 = 8,600 um²``. The core is then 453 rows
+(122.3 um) high and 502.2 um wide. The first synthesis fixes ``A_cell``, and the
+floorplan follows the formula from there.
+
+The bank row takes 84 um of the height, which leaves about 38 um for the two bands,
+split 14 to 26. The split follows the wiring. The south band carries four 144-bit
+slices on each side of the hub, 576 wires, on M4 and M6 with 36.5 tracks per um. At
+80% use they need 576 / (0.8 x 36.5) = 20 um, so the south band must not shrink
+below 20 um, and the rest leaves room for its cells and for local routing on M4. It
+is about 25 um at the estimate and 21 um at the low end of the table. The north band
+carries about 150 address, control and clock wires and the ingress registers, and
+13 to 14 um is ample. In width, the four pairs take 4 x (2 x 33.25 + 20) = 346 um,
+so the hub is about 155 um wide at the estimate.
+
+The channel of 20 um has 555 M3, 416 M5 and 312 M7 tracks (pitches 36, 48 and 64 nm),
+1,283 in all. The 512 merge bits of a pair climb about 40 um from ``rd_out`` to
+``wd_in``, and about 290 slice bits go down, so about 800 tracks (62%) are used. M5
+and M7 over the banks are the reserve. The channel cells come to about 710 um² a pair
+(1,024 ``SDFHx1``, 512 merge cells, about 1,400 row-select cells and 1,064 hold-cell
+sites), 42% of the 1,680 um² channel.
+
+The farthest bank is about 280 um from the hub by Manhattan distance, about 180 ps
+buffered at SS, which is one registered hop.
+
+SRAM clock offset. At FF the input hold margin at an SRAM pin is the offset plus the
+derated clock-to-QN of ``SDFH`` (43 x 0.95 = 41 ps), less the derated SRAM hold
+(50 x 1.1 = 55 ps) and 8 ps uncertainty, that is offset minus 22 ps. A 50 ps offset of
+buffers at SS is about 28 ps at FF, which leaves 6 ps and fails on early leaves. We
+ask for at least 45 ps at FF, which gives 23 ps, and the same buffers give about
+80 ps at SS. At SS the offset costs the paths into the SRAM 80 ps
+(1,000 - 80 - 55 - 30 = 835 ps remain) and gives it back to the read path.
+
+Report FIFO depth. An event holds its reservation from acceptance to ``T + 7`` at
+the latest, 27 cycles, so at most six events hold one at a time. The acceptance test
+keeps two entries in hand. ``trk_valid`` and ``trk_ready`` are both registered at the
+edge, so the port can offer a report only every second cycle. Spawn and move reports
+come at most one per event, well under that rate. Drop reports are pushed one per
+cycle, so a burst fills the FIFO by half an entry per cycle. A warp can drop every
+track at once, up to 20 at the largest ``N_TRACKS``, which leaves at most 10 queued
+while the port drains the rest. Six reservations, two in hand and a burst of 20 fit
+in 28 entries, so we take 32, and ``ev_ready`` never falls while reports are taken.
+
+Throughput. One event per slot of five cycles is 200 Mev/s at 1.0 GHz. A spawn costs
+its patch slot, five cycles, against the eight that the requirements allow for it.
+Nothing else removes a slot while reports are taken.
+
+Size estimate
+~~~~~~~~~~~~~
+
+====================================  ======  =========  ===============
+Unit                                  Cells   Registers  Placed (x 1.15)
+====================================  ======  =========  ===============
+sequencer and ingress                 2,000   300        2,300
+bank slices (8)                       18,400  5,300      21,160
+corner detector                       12,000  1,500      13,800
+track table and update (16 tracks)    9,000   2,300      10,350
+spawn and template                    3,000   800        3,450
+warp                                  2,500   500        2,875
+FIFO, ring, configuration             2,500   1,000      2,875
+total                                 49,500  11,700     56,900
+====================================  ======  =========  ===============
+
+The target counts placed cells. Scan-shift hold buffers (about 3,200), the clock
+tree, port buffers and repair add about 15% to the synthesized count. A track costs
+about 550 cells (630 placed), so the range of 12 to 20 tracks moves the total by
+about 5,000 placed cells. ``N_TRACKS`` is set within 12 to 20 to bring the placed
+count nearest 50,000, from the first synthesis count at 16 tracks:
+
+``N_TRACKS = 16 + round((50,000 / 1.15 - S16) / 550)``, limited to 12 to 20.
+
+At the estimate even the smallest table leaves the placed count about 4,000 over, so
+the estimate alone cannot settle it. ``N_TRACKS`` is set after the first synthesis.
+If the count is still far from 50,000 at either end of the range, the planned size
+is corrected, and no logic is added or removed to reach it.
+
+Timing
+------
+
+Paths that need care:
+
+* the SRAM read into its slice, about 240 ps derated, with the read register placed
+  beside ``rd_out``,
+* the corner compares, split so that each cycle holds one compare level,
+* the broadcast of the event coordinates to every track comparator and score adder,
+* the wires from the far banks to the hub.
+
+Each of them has a register at both ends and no more than one hop of wire between.
+
+============  ===================================================  ============  ==============
+Interface     Ports                                                Clock         External delay
+============  ===================================================  ============  ==============
+event         ``ev_valid``, ``ev_data``, ``ev_ready``              ``clk``       400 ps
+warp          ``warp_valid``, ``warp_data``, ``warp_ready``        ``clk``       500 ps
+reports       ``trk_valid``, ``trk_data``, ``trk_ready``           ``clk``       450 ps
+ring          ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``        ``ring_clk``  5 ns
+scan (shift)  ``scan_en``, ``scan_in``, ``scan_out``               both          4 ns
+============  ===================================================  ============  ==============
+
+The ready of each handshake carries the budget of its interface. ``rst_n`` goes only
+to the first stage of ``lupus_reset_sync``. Its wire is bounded to one ``clk`` period
+and has no hold check, because it has no clock. The signals that cross between the
+two clocks (the bits into ``lupus_sync`` and the held configuration and status
+words) are bounded the same way, without a hold check. The handshake keeps the
+words stable while they are sampled, so one period is enough.
+
+Budgets:
+
+* setup uncertainty 30 ps on ``clk`` and 300 ps on ``ring_clk``, hold uncertainty
+  8 ps,
+* 5% OCV derate at every corner, with setup closed at SS and hold at SS and FF,
+* 10% in place of 5% on the SRAM arcs, whose model is typical only,
+* SLVT on at most 32% of the cells, LVT unrestricted.
+
+Readings of the requirements
+----------------------------
+
+"Lupus-EFT interface" settles these cases, where the requirements are open:
+
+* After a move or a warp, the younger of two tracks within 16 pixels is dropped,
+  whichever of them moved. This keeps every event within 8 pixels of at most one
+  track.
+* A stored pixel with a tick equal to the event's is kept, since the requirements
+  replace a pixel only by a newer time.
+* The warp acts on region coordinates, and the IMU unit folds the region origin into
+  ``tx`` and ``ty``.
+* A ring byte takes two ``ring_clk`` cycles through each instance, because both ring
+  ports are registered at the edge.
+* The inactivity "now" is the tick of the last in-region enabled event checked, and
+  0 after a reset.
+* A Q9.4 position rounds to its pixel with halves up.
