@@ -198,9 +198,10 @@ event arrives. An event is accepted in a phase-0 cycle when all of these hold:
 With reports always taken, the FIFO condition never removes a slot, so the peak rate
 is exactly one event per five cycles, 200 Mev/s at 1.0 GHz.
 
-``warp_ready`` is 1 from the end of the reset sequence until a warp is accepted, and
-returns to 1 in the cycle after that warp commits. The warp handshake is free of the
-slot phase.
+While no warp is in flight, ``warp_ready`` is 1 in every second cycle from the end of
+the reset sequence on, because the port registers ``warp_valid`` before it can see an
+acceptance. It is 0 from a warp's acceptance until the cycle after that warp commits.
+The warp handshake is free of the slot phase.
 
 Surface
 -------
@@ -385,7 +386,9 @@ reserved entry. An event that neither spawns nor completes 32 releases its entry
 
 A drop of any cause clears the valid bit at once and sets the entry's report-pending
 bit. One pending drop report, the lowest index first, is pushed in each cycle that
-has no spawn or move push and an entry that is neither full nor reserved. The entry
+has no spawn or move push, when at the end of the previous cycle at least three
+entries were neither full nor reserved. The third entry covers a reservation that
+lands after that judgement. The entry
 becomes free when its report has been pushed. No report is ever lost under
 backpressure, and the FIFO holds 32 entries.
 

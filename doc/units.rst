@@ -106,7 +106,7 @@ Report FIFO
      - registered: at least two entries neither full nor reserved
    * - ``fifo_drop_room``
      - out
-     - registered: at least one entry neither full nor reserved
+     - registered: at least three entries neither full nor reserved
    * - ``trk_valid``, ``trk_ready``, ``trk_data``
      - port
      - the report port, registered at the edge
