@@ -2,7 +2,7 @@ Lupus-EFT interface
 ===================
 
 Lupus-EFT keeps a surface of active events for one 128 x 256 pixel region of the
-sensor, tests every event for a corner, and follows up to ``N_TRACKS`` (default 16)
+sensor, tests every event for a corner, and follows up to ``N_TRACKS`` (12)
 features by template scores. This note gives what is seen at the ports and at the
 ring registers, cycle by cycle where verification needs it. The plan gives the
 implementation.

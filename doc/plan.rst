@@ -306,10 +306,15 @@ count nearest 50,000, from the first synthesis count at 16 tracks:
 
 ``N_TRACKS = 16 + round((50,000 / 1.15 - S16) / 550)``, limited to 12 to 20.
 
-At the estimate even the smallest table leaves the placed count about 4,000 over, so
-the estimate alone cannot settle it. ``N_TRACKS`` is set after the first synthesis.
-If the count is still far from 50,000 at either end of the range, the planned size
-is corrected, and no logic is added or removed to reach it.
+The first synthesis of the whole design (run record "First synthesis" in runs/)
+gave 86,632 cells at 16 tracks and 81,538 at 12, that is about 1,270 cells a track.
+The banks and the corner detector are about twice their estimates, because every
+bank compares all 16 rows of a word against five tick bounds and the corner test
+compares every pair of circle pixels. With about 15% added in layout, 12 tracks give
+about 94,000 placed cells and 16 give about 100,000, so ``N_TRACKS`` is 12, the
+nearest to 50,000 in the range. No value in the range comes near 50,000, so the
+planned size is corrected to about 100,000 placed cells, which is the size that the
+sign-off limits carry, and no logic was removed to approach the estimate.
 
 Timing
 ------

@@ -1,7 +1,7 @@
 // Lupus-EFT event-camera feature tracker, one flat block on clk and ring_clk.
 
 module lupus_eft #(
-  parameter int N_TRACKS = 16
+  parameter int N_TRACKS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
