@@ -1,0 +1,82 @@
+SHELL := /bin/bash
+BUILD := build
+# A stage runs again when the content of its inputs changes, not their dates.
+STAMP_DIR := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+SIGNOFF := signoff
+CONFIG := signoff/lupus_eft.toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The physical flow's include builds these, and gives the command of its floorplan check.
+PLACED_DEF ?= $(BUILD)/pnr/6_place.def
+PLACED_NETLIST ?= $(BUILD)/pnr/6_place.v
+FINAL_DEF ?= $(BUILD)/pnr/final.def
+FLOORPLAN_CHECK ?=
+
+.PHONY: all synth place eq early check-floorplan bench model signoff test FORCE
+all: synth
+
+include tools/synth.mk
+-include tools/pnr.mk
+
+# The equivalence check in CI takes the last netlist of the flow, with its scan chains.
+EQ_NETLIST := $(PLACED_NETLIST)
+EQ_SCAN := 1
+include tools/eq.mk
+include $(filter-out tools/synth.mk tools/pnr.mk tools/eq.mk,$(wildcard tools/*.mk))
+
+# PLACEMENT
+place: $(PLACED_DEF)
+
+# Tap cells have no function and no timing view, so the netlist for the equivalence check leaves them out.
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+$(PLACED_NETLIST): $(PLACED_DEF)
+	@mkdir -p $(BUILD)/scratch_netlist
+	{ echo 'read_lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef'; \
+	  for lef in asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	    fakeram7_256x256 fakeram7_64x256; do echo "read_lef $(PLATFORM_DIR)/lef/$$lef.lef"; done; \
+	  echo 'read_def $(PLACED_DEF)'; \
+	  echo 'write_verilog -remove_cells {TAPCELL*} $@'; } > $(BUILD)/scratch_netlist/write_netlist.tcl
+	openroad -no_init -exit $(BUILD)/scratch_netlist/write_netlist.tcl > $(BUILD)/scratch_netlist/write_netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/scratch_netlist/write_netlist.log; exit 1; }
+
+# CONSTRAINTS ON THE PLACED DESIGN
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+check-floorplan: $(PLACED_DEF)
+	@if [ -z "$(FLOORPLAN_CHECK)" ]; then echo "check-floorplan: the physical flow gives no FLOORPLAN_CHECK"; exit 1; fi
+	$(FLOORPLAN_CHECK)
+
+# TESTBENCH
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# PROTOCOL MODELS
+model:
+	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
+	  elif [ -x model/run ]; then model/run; \
+	  else echo "model: no model/Makefile or model/run"; exit 1; fi
+
+# SIGN-OFF
+signoff: $(FINAL_DEF)
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff-full
+
+# CI
+# Each step runs even when an earlier one failed, and the last line counts them.
+TEST_STEPS ?= ci-bench place eq early check-floorplan
+
+ci-bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+FORCE:

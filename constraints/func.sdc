@@ -1,0 +1,6 @@
+set constraint_dir [file dirname [info script]]
+source [file join $constraint_dir clocks_func.sdc]
+source [file join $constraint_dir derates.sdc]
+source [file join $constraint_dir ports.sdc]
+source [file join $constraint_dir scan_func.sdc]
+source [file join $constraint_dir crossings.sdc]

@@ -1,0 +1,11 @@
+# SCAN PORTS
+# In functional mode the chains carry no data, but their ports keep the budgets of the functional
+# ports on the same clock, so the paths stay timed and keep their hold checks.
+set_input_delay {*}$core -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay {*}$core -max 400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$ring -max 5000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
