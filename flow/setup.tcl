@@ -1,0 +1,120 @@
+# PATHS
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [env_or PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set pnr_dir [env_or PNR_DIR build/pnr]
+set netlist [env_or PNR_NETLIST build/synth/lupus_eft.v]
+set func_sdc [env_or PNR_SDC constraints/func.sdc]
+file mkdir $pnr_dir $pnr_dir/reports
+
+# PHYSICAL LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/fakeram7_256x256.lef \
+  $platform_dir/lef/fakeram7_64x256.lef]
+
+# TIMING LIBRARIES (SS, 0.63 V, 100 C)
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib.gz
+  }
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+# RVT gives the port drivers of the constraints and the clock gates' ICG only.
+lappend liberty_files \
+  $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $platform_dir/lib/NLDM/fakeram7_256x256.lib \
+  $platform_dir/lib/NLDM/fakeram7_64x256.lib
+
+proc read_libraries {} {
+  foreach lib $::liberty_files {
+    read_liberty $lib
+  }
+}
+
+proc read_physical_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+}
+
+proc write_stage {name} {
+  write_db $::pnr_dir/$name.odb
+  write_def $::pnr_dir/$name.def
+}
+
+# Stage scripts other than the floorplan start from the previous database.
+proc open_stage {name} {
+  read_libraries
+  read_db $::pnr_dir/$name.odb
+}
+
+# MACROS
+# Bank N is the fakeram7_256x256 whose name carries u_bank_N (or bank[N]),
+# the template SRAM is the one fakeram7_64x256.
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc bank_macro {index} {
+  foreach inst [macros_of fakeram7_256x256] {
+    set name [$inst getName]
+    if {[regexp {bank_?(\d+)} $name -> number] || [regexp {\[(\d+)\\?\]} $name -> number]} {
+      if {$number == $index} {
+        return $inst
+      }
+    }
+  }
+  error "no SRAM for bank $index"
+}
+
+proc template_macro {} {
+  set found [macros_of fakeram7_64x256]
+  if {[llength $found] != 1} {
+    error "expected one template SRAM, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Hierarchy prefix of a bank's registers: the SRAM's name up to its wrapper.
+proc bank_prefix {sram} {
+  if {![regexp {^(.*[./])u_sram[./]} [$sram getName] -> prefix]} {
+    regexp {^([^./]*[./])} [$sram getName] -> prefix
+  }
+  return $prefix
+}
+
+# Every supply pin on a net: new cells join by global_connect.
+proc check_supplies {stage} {
+  global_connect
+  set floating 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr floating
+      }
+    }
+  }
+  puts "$stage supply pins without a net: $floating"
+  if {$floating > 0} {
+    error "$floating supply pins are unconnected"
+  }
+}
