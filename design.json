@@ -22,26 +22,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "lupus_tb",
-    "files": ["tb/models/*.sv", "tb/lupus_ref.sv", "tb/lupus_tb.sv"],
+    "files": [
+      "tb/models/*.sv",
+      "tb/lupus_ref.sv",
+      "tb/lupus_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=edges",
+      "+test=tracks",
+      "+test=warps",
+      "+test=resets",
+      "+test=ring",
+      "+test=surface"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lupus_ref.sv",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_rate_mevps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rate_mevps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -392,6 +392,13 @@ lands after that judgement. The entry
 becomes free when its report has been pushed. No report is ever lost under
 backpressure, and the FIFO holds 32 entries.
 
+``trk_ready`` is registered at the port, so the core learns of a transfer one cycle
+after it. ``trk_valid`` is therefore 1 for one cycle at a time: after every cycle in
+which it was 1 it is 0 for a cycle, and a report that was not taken is offered again
+in the cycle after that. The receiver must take a report only in a cycle in which
+``trk_valid`` is 1, and must not expect ``trk_valid`` to hold until it is taken. The
+port carries at most one report every two cycles, well above the report rate.
+
 Spawn and move reports leave in the order of their push cycles. A drop report can be
 delayed by backpressure, so its place among other reports is free, except that it
 always leaves before the spawn report of a track that reuses its index.
@@ -475,9 +482,10 @@ request and acknowledge handshake after its own reset and after every ring write
 those registers. The load crosses between unrelated clocks, so its cycle is not
 fixed: it takes effect within 100 ``clk`` cycles after the write's last byte, and an
 event accepted in that window may use either value. A ring write during core traffic
-is otherwise harmless. A testbench that needs one value waits 100 cycles. The status registers are copied back to the ring domain the
-same way, continuously, so a read returns a value at most a few ``ring_clk`` cycles
-old. Status counters are cleared by a core reset.
+is otherwise harmless. A testbench that needs one value waits 100 cycles.
+
+The status registers are copied back to the ring domain the same way, continuously,
+so a read returns a value at most 20 ``ring_clk`` cycles old.
 
 Resets
 ------

@@ -1,0 +1,1370 @@
+`timescale 1ns / 1ps
+
+module lupus_tb;
+
+  import lupus_ref_pkg::*;
+
+  // PORTS
+  logic        clk = 0;
+  logic        rst_n = 0;
+  logic        ev_valid = 0;
+  logic [63:0] ev_data = '0;
+  logic        ev_ready;
+  logic        warp_valid = 0;
+  logic [89:0] warp_data = '0;
+  logic        warp_ready;
+  logic        trk_valid;
+  logic        trk_ready = 1;
+  logic [47:0] trk_data;
+  logic        ring_clk = 0;
+  logic        ring_rst_n = 0;
+  logic        ring_in_valid = 0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        scan_en = 0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  lupus_eft dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ev_valid       (ev_valid),
+    .ev_ready       (ev_ready),
+    .ev_data        (ev_data),
+    .warp_valid     (warp_valid),
+    .warp_ready     (warp_ready),
+    .warp_data      (warp_data),
+    .trk_valid      (trk_valid),
+    .trk_ready      (trk_ready),
+    .trk_data       (trk_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCKS
+  real    period_ns = 1.0;
+  real    drive_delay = 0.1;
+  string  test_name = "workload";
+  int     seed = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 10.0;
+    #(period_ns / 2.0);
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // RUN STATE
+  lupus_ref model;
+  longint cycle = 0;
+  int     failures = 0;
+  int     random_state = 1;
+  longint sensor_us = 1000;
+  int     org_x = 0;                    // core origin, as the tests set it
+  int     org_y = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 40) $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+  endfunction
+
+  function automatic int unsigned rnd();
+    int unsigned s = random_state;
+    s ^= s << 13;
+    s ^= s >> 17;
+    s ^= s << 5;
+    random_state = s;
+    return s;
+  endfunction
+
+  function automatic int pick(int lo, int hi);
+    return lo + int'(rnd() % (hi - lo + 1));
+  endfunction
+
+  // RING REGISTERS AS THE RING HOLDS THEM
+  int ring_reg [7];
+  localparam int RESET_REG [7] = '{0, 0, 25, 100, 400, 5000, 1};
+  localparam int REG_MASK [7] = '{16'h03FF, 16'h01FF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h0001};
+
+  function automatic void load_core_config();
+    model.cfg.origin_x = ring_reg[0];
+    model.cfg.origin_y = ring_reg[1];
+    model.cfg.age3 = ring_reg[2];
+    model.cfg.age2 = ring_reg[3];
+    model.cfg.age1 = ring_reg[4];
+    model.cfg.inactive = ring_reg[5];
+    model.cfg.enable = ring_reg[6][0];
+    org_x = ring_reg[0];
+    org_y = ring_reg[1];
+  endfunction
+
+  // EVENT STREAM
+  typedef struct {
+    bit        gap;
+    int        cycles;
+    bit [63:0] data;
+  } stream_item_t;
+
+  stream_item_t ev_queue [$];
+  int     events_accepted = 0;
+  longint last_accept = -1;
+  bit     hold_stream = 0;
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = ev_valid && ev_ready;
+    #(drive_delay);
+    if (taken && ev_queue.size() > 0) void'(ev_queue.pop_front());
+    if (hold_stream || ev_queue.size() == 0) begin
+      ev_valid = 0;
+    end else if (ev_queue[0].gap) begin
+      ev_valid = 0;
+      ev_queue[0].cycles--;
+      if (ev_queue[0].cycles <= 0) void'(ev_queue.pop_front());
+    end else begin
+      ev_valid = 1;
+      ev_data = ev_queue[0].data;
+    end
+  end
+
+  function automatic bit [63:0] event_word(int x, int y, bit pol, longint t_us);
+    bit [63:0] w;
+    w[63:44] = rnd();
+    w[43:20] = t_us[23:0];
+    w[19] = pol;
+    w[18:10] = y[8:0];
+    w[9:0] = x[9:0];
+    return w;
+  endfunction
+
+  // local coordinates
+  function automatic void ev(int xl, int yl, bit pol, longint t_us);
+    ev_queue.push_back('{gap: 0, cycles: 0, data: event_word(xl + org_x, yl + org_y, pol, t_us)});
+  endfunction
+
+  function automatic void ev_sensor(int x, int y, bit pol, longint t_us);
+    ev_queue.push_back('{gap: 0, cycles: 0, data: event_word(x, y, pol, t_us)});
+  endfunction
+
+  function automatic void gap(int cycles);
+    ev_queue.push_back('{gap: 1, cycles: cycles, data: '0});
+  endfunction
+
+  // REPORT PORT
+  localparam int READY_ALWAYS = 0, READY_HOLD = 1, READY_RANDOM = 2;
+  int trk_mode = READY_ALWAYS;
+  int trk_percent = 70;
+
+  always @(posedge clk) begin
+    #(drive_delay);
+    case (trk_mode)
+      READY_HOLD:   trk_ready = 0;
+      READY_RANDOM: trk_ready = (rnd() % 100) < trk_percent;
+      default:      trk_ready = 1;
+    endcase
+  end
+
+  // CORE MONITOR
+  localparam int CORE_RUN = 0, CORE_FALLING = 1, CORE_HELD = 2;
+  int     core_state = CORE_HELD;
+  longint reset_seen = 0;
+  longint release_seen = -1;
+  int     warps_accepted = 0;
+  bit     warp_early = 0;
+  longint warp_early_cycle;
+  bit [89:0] warp_early_data;
+  int     resets_seen = 0;
+  bit     warp_ready_last = 0;
+  bit     warp_idle_last = 0;
+
+  // workload figures
+  bit     measure = 0;
+  bit     count_bubbles = 0;
+  longint first_accept = -1;
+  int     measured_events = 0;
+  int     patch_stalls = 0;
+  int     bubbles = 0;
+
+  always @(posedge clk) begin
+    longint c;
+    bit ev_taken, warp_taken, trk_taken;
+    bit [63:0] ev_word;
+    bit [89:0] warp_word;
+    bit [47:0] trk_word;
+    int rule;
+    c = cycle;
+    ev_taken = ev_valid && ev_ready;
+    warp_taken = warp_valid && warp_ready;
+    trk_taken = trk_valid && trk_ready;
+    ev_word = ev_data;
+    warp_word = warp_data;
+    trk_word = trk_data;
+
+    if (ev_taken) begin
+      events_accepted++;
+      last_accept = c;
+    end
+    if (warp_taken) warps_accepted++;
+
+    case (core_state)
+      CORE_RUN: begin
+        if (!rst_n) begin
+          core_state = CORE_FALLING;
+          reset_seen = c;
+        end
+      end
+      CORE_FALLING: ;
+      default: ;
+    endcase
+
+    if (core_state == CORE_RUN || core_state == CORE_FALLING) begin
+      if (core_state == CORE_FALLING && c >= reset_seen + 2) begin
+        if (ev_ready) fail("ev_ready high two cycles after rst_n was sampled low");
+        if (warp_ready) fail("warp_ready high two cycles after rst_n was sampled low");
+        if (ev_taken || warp_taken) fail("transfer accepted by a core in reset");
+      end
+      rule = model.ready_rule(c);
+      if (core_state == CORE_RUN) begin
+        if (rule == 0 && ev_ready)
+          fail($sformatf("ev_ready high in phase %0d (patch slot or full FIFO, %0d free)", model.phase(c), model.room_now));
+        if (rule == 1 && !ev_ready)
+          fail($sformatf("ev_ready low in a phase-0 cycle with room (%0d free)", model.room_now));
+        // with no warp in flight, warp_ready is high at least every second cycle
+        if (model.warp_pending() && warp_ready) fail("warp_ready high while a warp waits for its commit");
+        if (!model.warp_pending() && !warp_ready && !warp_ready_last && warp_idle_last)
+          fail("warp_ready low two cycles running with no warp pending");
+      end
+      if (measure && model.phase(c) == 0 && first_accept >= 0) begin
+        if (rule == 0 && ev_valid) patch_stalls++;
+        if (count_bubbles && rule != 0 && ev_valid && !ev_ready) begin
+          bubbles++;
+          fail("ingress bubble outside a spawn patch slot");
+        end
+      end
+      if (measure && ev_taken) begin
+        if (first_accept < 0) first_accept = c;
+        measured_events++;
+      end
+      model.cycle(c, ev_taken, ev_word, warp_taken, warp_word, trk_taken, trk_word);
+      if (core_state == CORE_FALLING && c == reset_seen + 2) begin
+        model.core_reset(c);
+        core_state = CORE_HELD;
+        release_seen = -1;
+        resets_seen++;
+      end
+    end else begin
+      // held in reset, sweeping or loading
+      if (rst_n && release_seen < 0) release_seen = c;
+      if (!rst_n) release_seen = -1;
+      if (trk_taken) begin
+        if (c > reset_seen + 6) fail($sformatf("report after the core reset: %s", report_text(trk_word)));
+        else void'(model.lost_match(c, trk_word));
+      end
+      if (c > reset_seen + 8 && trk_valid) fail("trk_valid high during the core reset");
+      if (ev_taken && (!rst_n || release_seen < 0 || c < release_seen + 256))
+        fail("event accepted during the reset or the clear sweep");
+      if (warp_taken) begin
+        if (!rst_n || release_seen < 0 || c < release_seen + 256) fail("warp accepted during the reset or the clear sweep");
+        warp_early = 1;
+        warp_early_cycle = c;
+        warp_early_data = warp_word;
+      end
+      if (ev_ready && rst_n && release_seen >= 0) begin
+        model.phase0 = c;
+        load_core_config();
+        core_state = CORE_RUN;
+        if (warp_early) model.accept_warp(warp_early_cycle, warp_early_data);
+        warp_early = 0;
+        model.cycle(c, ev_taken, ev_word, 0, '0, trk_taken, trk_word);
+      end
+    end
+    warp_ready_last = warp_ready;
+    warp_idle_last = core_state == CORE_RUN && !model.warp_pending();
+    if (failures + model.errors > 40) give_up = 1;
+    cycle = c + 1;
+  end
+
+  // RING MONITOR
+  longint ring_cycle = 0;
+  bit     ring_check [4];
+  bit     ring_expect_valid [4];
+  bit [7:0] ring_expect_data [4];
+  int     ring_position = 0;
+  bit [7:0] ring_hop;
+  bit [7:0] ring_command;
+  bit [7:0] ring_low;
+  int     ring_read_value = 0;
+  int     ring_bytes_checked = 0;
+  int     ring_frames_taken = 0;
+  longint ring_last_write = 0;
+
+  function automatic int register_value(int address);
+    case (address)
+      'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h06: return ring_reg[address] & REG_MASK[address];
+      'h10: return model.stat_outside;
+      'h11: return model.stat_refused;
+      'h12: return (core_state == CORE_RUN) ? 1 : 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(posedge ring_clk) begin
+    int slot_in, slot_out;
+    bit in_valid;
+    bit [7:0] in_data, out_byte;
+    slot_in = int'((ring_cycle + 2) % 4);
+    slot_out = int'(ring_cycle % 4);
+    in_valid = ring_in_valid;
+    in_data = ring_in_data;
+
+    if (ring_check[slot_out]) begin
+      ring_bytes_checked++;
+      if (ring_out_valid != ring_expect_valid[slot_out] ||
+          (ring_out_valid && ring_out_data != ring_expect_data[slot_out]))
+        fail($sformatf("ring_out %0d/%02h, expected %0d/%02h", ring_out_valid, ring_out_data,
+                       ring_expect_valid[slot_out], ring_expect_data[slot_out]));
+    end
+
+    if (!ring_rst_n) begin
+      foreach (ring_reg[i]) ring_reg[i] = RESET_REG[i];
+      ring_position = 0;
+      foreach (ring_check[i]) ring_check[i] = 0;
+    end else begin
+      out_byte = in_data;
+      if (!in_valid) begin
+        ring_position = 0;
+      end else begin
+        case (ring_position)
+          0: begin
+            ring_hop = in_data;
+            out_byte = in_data - 8'd1;
+          end
+          1: ring_command = in_data;
+          2: begin
+            ring_low = in_data;
+            if (ring_hop == 0 && ring_command[7]) out_byte = register_value(ring_command[6:0]) & 8'hFF;
+          end
+          default: begin
+            if (ring_hop == 0 && ring_command[7]) begin
+              ring_read_value = register_value(ring_command[6:0]);
+              out_byte = ring_read_value >> 8;
+            end
+            if (ring_hop == 0 && !ring_command[7] && ring_command[6:0] <= 6) begin
+              ring_reg[ring_command[6:0]] = {in_data, ring_low} & REG_MASK[ring_command[6:0]];
+              ring_last_write = cycle;
+            end
+            if (ring_hop == 0) ring_frames_taken++;
+          end
+        endcase
+        ring_position = (ring_position + 1) % 4;
+      end
+      ring_check[slot_in] = 1;
+      ring_expect_valid[slot_in] = in_valid;
+      ring_expect_data[slot_in] = out_byte;
+    end
+    ring_cycle++;
+  end
+
+  // RING DRIVER
+  task automatic ring_byte(bit valid, bit [7:0] data);
+    @(posedge ring_clk);
+    #1.0;
+    ring_in_valid = valid;
+    ring_in_data = valid ? data : 8'(rnd());
+  endtask
+
+  task automatic ring_frame(bit [7:0] hop, bit [7:0] command, bit [15:0] value, int bytes = 4);
+    ring_byte(1, hop);
+    if (bytes > 1) ring_byte(1, command);
+    if (bytes > 2) ring_byte(1, value[7:0]);
+    if (bytes > 3) ring_byte(1, value[15:8]);
+    ring_byte(0, 0);
+    repeat (3) ring_byte(0, 0);
+  endtask
+
+  task automatic settle(int cycles);
+    repeat (cycles) @(posedge clk);
+    #(drive_delay);
+  endtask
+
+  // Writes one ring register and waits until the core has loaded it.
+  task automatic ring_write(int address, int value);
+    ring_frame(0, address[6:0], value[15:0]);
+    settle(110);
+    if (core_state == CORE_RUN && address <= 6) load_core_config();
+  endtask
+
+  task automatic ring_read(int address, output int value);
+    ring_frame(0, 8'h80 | address[6:0], 16'(rnd()));
+    value = ring_read_value;
+  endtask
+
+  // Status reads wait for the copy into the ring domain to catch up.
+  task automatic ring_expect(int address, int value);
+    int got;
+    if (address >= 'h10) settle(500);
+    ring_read(address, got);
+    if (got != value) fail($sformatf("ring register %02h reads %04h, expected %04h", address, got, value));
+  endtask
+
+  // CYCLE CONTROL
+  // A warp may be taken a cycle late because warp_ready is high only every
+  // second cycle, so a target already passed is not an error.
+  task automatic goto_cycle(longint n);
+    while (cycle < n) begin
+      @(posedge clk);
+      #(drive_delay);
+    end
+  endtask
+
+  function automatic longint next_phase0(longint after);
+    longint n = after;
+    while (model.phase(n) != 0) n++;
+    return n;
+  endfunction
+
+  task automatic drain_stream();
+    while (ev_queue.size() > 0) begin
+      @(posedge clk);
+      #(drive_delay);
+    end
+  endtask
+
+  // Waits until every accepted event has been checked and reported.
+  task automatic quiesce(int extra = 40);
+    int limit = 0;
+    drain_stream();
+    settle(extra);
+    while ((model.owed() > 0 || model.move_due) && limit < 5000) begin
+      settle(1);
+      limit++;
+    end
+    if (limit >= 5000) fail($sformatf("%0d reports never came out", model.owed()));
+  endtask
+
+  task automatic wait_core_ready();
+    int limit = 0;
+    while (core_state != CORE_RUN && limit < 3000) begin
+      settle(1);
+      limit++;
+    end
+    if (core_state != CORE_RUN) fail("the core never raised ev_ready after its reset");
+  endtask
+
+  // WARPS
+  function automatic bit [89:0] warp_word(int a00, int a01, int a10, int a11, int tx, int ty);
+    return {ty[12:0], tx[12:0], a11[15:0], a10[15:0], a01[15:0], a00[15:0]};
+  endfunction
+
+  // Offers the warp from the current cycle until it is taken.
+  task automatic send_warp(bit [89:0] word);
+    int prior = warps_accepted;
+    warp_valid = 1;
+    warp_data = word;
+    while (warps_accepted == prior) begin
+      @(posedge clk);
+      #(drive_delay);
+    end
+    warp_valid = 0;
+    warp_data = {3{30'(rnd())}};
+  endtask
+
+  task automatic wait_warp_commit();
+    int limit = 0;
+    while (model.warp_pending() && limit < 2000) begin
+      settle(1);
+      limit++;
+    end
+    if (model.warp_pending()) fail("warp never committed");
+  endtask
+
+  localparam int ONE = 16384;
+
+  // FEATURES
+  // Corner recipe: a three-pixel inner arc and a four-pixel outer arc on the
+  // side given by dir (0 east, 1 south, 2 west, 3 north), then the centre.
+  localparam int INNER_START [4] = '{3, 15, 11, 7};
+  localparam int OUTER_START [4] = '{3, 19, 13, 9};
+
+  function automatic void corner_recipe(int xl, int yl, bit pol, int dir = 0);
+    for (int i = 0; i < 3; i++) begin
+      int k = (INNER_START[dir] + i) % 16;
+      ev(xl + INNER_X[k], yl + INNER_Y[k], pol, sensor_us);
+      sensor_us += 2;
+    end
+    for (int i = 0; i < 4; i++) begin
+      int k = (OUTER_START[dir] + i) % 20;
+      ev(xl + OUTER_X[k], yl + OUTER_Y[k], pol, sensor_us);
+      sensor_us += 2;
+    end
+    ev(xl, yl, pol, sensor_us);
+    sensor_us += 2;
+  endfunction
+
+  // spawns a track and waits until it is armed
+  task automatic spawn_track(int xl, int yl, bit pol = 1, int dir = 0, bit must = 1);
+    corner_recipe(xl, yl, pol, dir);
+    quiesce(45);
+    if (must && model.find_track(xl, yl) < 0)
+      fail($sformatf("test setup: no track spawned at (%0d, %0d)", xl, yl));
+  endtask
+
+  // scores events at track + shift so that the move goes by shift
+  function automatic void push_track(int xl, int yl, int sx, int sy, bit pol, int events = 32);
+    for (int i = 0; i < events; i++) begin
+      ev(xl + sx, yl + sy, pol, sensor_us);
+      sensor_us += 1;
+    end
+  endfunction
+
+  task automatic move_track(int xl, int yl, int sx, int sy, bit pol = 1);
+    push_track(xl, yl, sx, sy, pol);
+    quiesce(45);
+  endtask
+
+  // drops every track by inactivity with one event far from all of them
+  task automatic expire_tracks(int xl = 2, int yl = 2);
+    sensor_us += 2 * 5200;
+    ev(xl, yl, 0, sensor_us);
+    sensor_us += 2;
+    quiesce(45);
+    if (model.live_tracks() != 0) fail("test setup: tracks survived the inactivity flush");
+  endtask
+
+  // WORKLOAD
+  // Moving corner features, moving edges, noise and a few events outside the
+  // region, with near-identity warps at gyro rate.
+  localparam int FEATURES = 10;
+
+  task automatic test_workload();
+    int fx [FEATURES];
+    int fy [FEATURES];
+    int vx [FEATURES];
+    int vy [FEATURES];
+    int fire [FEATURES];
+    bit fpol [FEATURES];
+    int fdir [FEATURES];
+    int edge_x = 20;
+    int n_events = 16000;
+    bit done = 0;
+    longint cycles;
+    real rate;
+    for (int f = 0; f < FEATURES; f++) begin
+      fx[f] = 12 + 24 * (f % 5);
+      fy[f] = 30 + 90 * (f / 5) + pick(0, 30);
+      vx[f] = pick(-1, 1);
+      vy[f] = pick(-1, 1);
+      fire[f] = 0;
+      fpol[f] = f % 2;
+      fdir[f] = f % 4;
+    end
+    measure = 1;
+    count_bubbles = 1;
+    fork
+      begin
+        for (int n = 0; n < n_events; n++) begin
+          int r = pick(0, 99);
+          while (ev_queue.size() > 64) begin
+            @(posedge clk);
+            #(drive_delay);
+          end
+          if (r < 65) begin
+            int f = pick(0, FEATURES - 1);
+            int k = fire[f] % 8;
+            int ox = 0;
+            int oy = 0;
+            if (k < 3) begin
+              ox = INNER_X[(INNER_START[fdir[f]] + k) % 16];
+              oy = INNER_Y[(INNER_START[fdir[f]] + k) % 16];
+            end else if (k < 7) begin
+              ox = OUTER_X[(OUTER_START[fdir[f]] + k - 3) % 20];
+              oy = OUTER_Y[(OUTER_START[fdir[f]] + k - 3) % 20];
+            end
+            ev(fx[f] + ox, fy[f] + oy, fpol[f], sensor_us);
+            fire[f]++;
+            if (fire[f] % 48 == 0) begin
+              fx[f] += vx[f];
+              fy[f] += vy[f];
+              if (fx[f] < 8 || fx[f] > 119) vx[f] = -vx[f];
+              if (fy[f] < 8 || fy[f] > 247) vy[f] = -vy[f];
+            end
+          end else if (r < 85) begin
+            ev(edge_x, pick(40, 200), 1, sensor_us);
+            if (pick(0, 40) == 0) edge_x = (edge_x + 1) % 128;
+          end else if (r < 98) begin
+            ev(pick(0, 127), pick(0, 255), pick(0, 1), sensor_us);
+          end else begin
+            ev_sensor(128 + pick(0, 300), pick(0, 511), 1, sensor_us);
+          end
+          if (pick(0, 2) == 0) sensor_us++;
+        end
+        done = 1;
+      end
+      begin
+        settle(1500);
+        while (!done) begin
+          send_warp(warp_word(ONE + pick(-6, 6), pick(-6, 6), pick(-6, 6), ONE + pick(-6, 6),
+                              pick(-3, 3), pick(-3, 3)));
+          settle(pick(2500, 3500));
+        end
+      end
+    join
+    drain_stream();
+    cycles = last_accept + 5 - first_accept;
+    measure = 0;
+    quiesce();
+    // Each spawn is allowed eight cycles of stall, so the figure takes off eight for
+    // each, although the patch slot holds ingress for five.
+    rate = measured_events * 1000.0 / (period_ns * (cycles - 8.0 * patch_stalls));
+    $display("lupus_tb: %0d events in %0d cycles, %0d patch slots, %0d bubbles", measured_events,
+             cycles, patch_stalls, bubbles);
+    $display("FIGURE rate_mevps %0.3f", rate);
+    if (model.n_spawns < 5 || model.n_moves < 20 || model.n_commits < 3)
+      fail("workload did not spawn, move and warp enough tracks");
+  endtask
+
+  // RANDOM BURSTS
+  // Clustered bursts with times out of order, hazards on one pixel, word and
+  // bank, random backpressure, gaps and warps.
+  task automatic test_random();
+    int n_bursts = 500;
+    bit done = 0;
+    trk_mode = READY_RANDOM;
+    trk_percent = 60;
+    fork
+      begin
+        for (int b = 0; b < n_bursts; b++) begin
+          int cx = pick(0, 127);
+          int cy = pick(0, 255);
+          int kind = pick(0, 11);
+          int length = pick(4, 24);
+          while (ev_queue.size() > 48) settle(1);
+          if (kind == 0) begin
+            corner_recipe(pick(6, 121), pick(6, 249), pick(0, 1), pick(0, 3));
+          end else if (kind >= 10 && model.live_tracks() > 0) begin
+            // scoring burst round a live track
+            int t = pick(0, model.n_tracks - 1);
+            while (!model.valid[t]) t = (t + 1) % model.n_tracks;
+            for (int i = 0; i < 3 * length; i++) begin
+              ev(round_pixel(model.px[t]) + pick(-7, 7), round_pixel(model.py[t]) + pick(-7, 7),
+                 pick(0, 4) != 0, sensor_us - pick(0, 40));
+              if (pick(0, 1) == 0) sensor_us++;
+            end
+          end else begin
+            for (int i = 0; i < length; i++) begin
+              int x = cx;
+              int y = cy;
+              longint t = sensor_us - ((pick(0, 3) == 0) ? pick(0, 480) : 0);
+              case (kind)
+                1, 2: ;                                         // one pixel
+                3, 4: y = (cy & ~15) + pick(0, 15);             // one word
+                5, 6: x = (cx & 7) + 8 * pick(0, 15);           // one bank
+                10, 11: ;
+                default: begin
+                  x = cx + pick(-5, 5);
+                  y = cy + pick(-5, 5);
+                end
+              endcase
+              if (pick(0, 30) == 0) x = pick(-3, 130);
+              if (pick(0, 400) == 0) t = sensor_us - pick(520, 2000);
+              ev(x, y, pick(0, 4) != 0, (t < 1) ? 1 : t);
+              if (pick(0, 1) == 0) sensor_us++;
+              if (pick(0, 12) == 0) gap(pick(1, 12));
+            end
+          end
+          if (pick(0, 80) == 0) sensor_us += pick(3000, 12000);
+          if (pick(0, 25) == 0) trk_mode = (trk_mode == READY_HOLD) ? READY_RANDOM : READY_HOLD;
+          if (trk_mode == READY_HOLD && pick(0, 3) == 0) trk_mode = READY_RANDOM;
+        end
+        trk_mode = READY_RANDOM;
+        done = 1;
+      end
+      begin
+        settle(500);
+        while (!done) begin
+          send_warp(warp_word(ONE + pick(-900, 900), pick(-900, 900), pick(-900, 900),
+                              ONE + pick(-900, 900), pick(-80, 80), pick(-80, 80)));
+          settle(pick(40, 900));
+        end
+      end
+    join
+    quiesce();
+    if (model.n_spawns < 10 || model.n_drops < 5) fail("random run spawned or dropped too little");
+  endtask
+
+  // REGION EDGES AND HAZARDS
+  task automatic test_edges();
+    int got;
+    ring_write(0, 100);
+    ring_write(1, 50);
+
+    // events at both edges of the region and just outside
+    for (int i = 0; i < 5; i++) begin
+      ev(i, pick(0, 255), 1, sensor_us);
+      ev(127 - i, pick(0, 255), 0, sensor_us);
+      ev(pick(0, 127), i, 1, sensor_us);
+      ev(pick(0, 127), 255 - i, 0, sensor_us);
+      ev(i, i, 1, sensor_us);
+      ev(127 - i, 255 - i, 1, sensor_us);
+      ev(-1 - i, pick(0, 255), 1, sensor_us);
+      ev(128 + i, pick(0, 255), 1, sensor_us);
+      ev(pick(0, 127), -1 - i, 1, sensor_us);
+      ev(pick(0, 127), 256 + i, 1, sensor_us);
+      sensor_us += 3;
+    end
+    ev_sensor(0, 0, 1, sensor_us);
+    ev_sensor(1023, 511, 1, sensor_us);
+    quiesce();
+    ring_expect('h10, model.stat_outside);
+    if (model.stat_outside != 22) fail($sformatf("test setup: %0d events outside, expected 22", model.stat_outside));
+
+    // corners at the limits of the corner test, patches over the edge
+    spawn_track(4, 4, 1, 0);
+    spawn_track(123, 251, 0, 2);
+    spawn_track(4, 251, 1, 3);
+    spawn_track(123, 4, 0, 1);
+    spawn_track(4, 128, 1, 0);
+    corner_recipe(3, 60, 1, 0);
+    corner_recipe(124, 90, 1, 2);
+    corner_recipe(60, 3, 1, 1);
+    corner_recipe(60, 252, 1, 3);
+    quiesce(45);
+    if (model.live_tracks() != 5) fail("test setup: corners outside the test area spawned");
+
+    // moves towards and over the edge
+    for (int step = 0; step < 6; step++) begin
+      int t = model.find_track(4 - step, 4);
+      if (t < 0) break;
+      move_track(4 - step, 4, -1, 0, 1);
+    end
+    for (int step = 0; step < 5; step++) begin
+      int t = model.find_track(123 + step, 251);
+      if (t < 0) break;
+      move_track(123 + step, 251, 0, 1, 0);
+    end
+    for (int step = 0; step < 3; step++) move_track(4, 128 - step, 0, -1, 1);
+    expire_tracks(60, 60);
+
+    // a warp that pushes tracks over each edge
+    spawn_track(10, 10, 1, 0);
+    spawn_track(117, 245, 1, 2);
+    spawn_track(10, 245, 1, 3);
+    send_warp(warp_word(ONE, 0, 0, ONE, -16 * 10 - 7, 0));
+    wait_warp_commit();
+    quiesce();
+    spawn_track(20, 20, 1, 0);
+    send_warp(warp_word(ONE, 0, 0, ONE, 0, 16 * 236 - 9));
+    wait_warp_commit();
+    quiesce();
+    expire_tracks(60, 60);
+
+    // pixel, word and bank hazards back to back
+    for (int r = 0; r < 6; r++) begin
+      int x = 20 + 16 * r;
+      int y = 40 + 30 * r;
+      ev(x, y, 1, sensor_us + 10);
+      ev(x, y, 0, sensor_us + 10);
+      ev(x, y, 0, sensor_us + 10 - 2 * 255);
+      ev(x, y, 0, sensor_us + 10 - 2 * 256);
+      ev(x, y, 0, sensor_us + 12);
+      ev(x, y + 1, 1, sensor_us + 12);
+      ev(x, (y & ~15) + 15, 1, sensor_us + 12);
+      ev(x + 8, y, 1, sensor_us + 12);
+      ev(x - 8, y + 3, 1, sensor_us + 12);
+      ev(x + 3, y + 1, 1, sensor_us + 14);
+      corner_recipe(x + 4, y + 8, r % 2, r % 4);
+      sensor_us += 40;
+    end
+    quiesce();
+    ring_write(0, 0);
+    ring_write(1, 0);
+    ring_expect(0, 0);
+  endtask
+
+  // TRACKS
+  task automatic test_tracks();
+    int a, b, c, d;
+    int patched [4];
+
+    // spawns and templates: rich patches under changed age limits
+    ring_write(2, 6);
+    ring_write(3, 40);
+    ring_write(4, 150);
+    for (int r = 0; r < 4; r++) begin
+      int x = 20 + 28 * r;
+      int y = 30 + 50 * r;
+      for (int i = 0; i < 60; i++) begin
+        ev(x + pick(-8, 7), y + pick(-8, 7), pick(0, 3) != 0, sensor_us - pick(0, 400));
+        if (i % 4 == 0) sensor_us++;
+      end
+      sensor_us += 5;
+      corner_recipe(x, y, 1, r);
+      quiesce(45);
+      patched[r] = model.find_track(x, y);
+      if (patched[r] >= 0) patched[r] = 100 * model.birth[patched[r]] + patched[r];
+    end
+    for (int k = 0; k < 12; k++) begin
+      for (int r = 0; r < 4; r++) begin
+        int t = (patched[r] < 0) ? -1 : patched[r] % 100;
+        if (t < 0 || !model.valid[t] || model.birth[t] != patched[r] / 100) continue;
+        for (int i = 0; i < 32; i++) begin
+          ev(round_pixel(model.px[t]) + pick(-6, 6), round_pixel(model.py[t]) + pick(-6, 6), 1, sensor_us);
+          if (i % 3 == 0) sensor_us++;
+        end
+      end
+      quiesce(45);
+    end
+    ring_write(2, 25);
+    ring_write(3, 100);
+    ring_write(4, 400);
+    expire_tracks();
+
+    // a younger track dropped when the older one moves within 16 (R5)
+    spawn_track(40, 60, 1, 0);
+    spawn_track(58, 60, 1, 0);
+    move_track(40, 60, 1, 0);
+    if (model.find_track(58, 60) < 0) fail("test setup: track dropped at distance 17");
+    move_track(41, 60, 1, 0);
+    if (model.find_track(58, 60) >= 0) fail("test setup: younger track kept at distance 16");
+    // the older one survives a younger one moving close
+    spawn_track(80, 60, 1, 0);
+    move_track(80, 60, -1, 0);
+    move_track(79, 60, -1, 0);
+    expire_tracks();
+
+    // one move drops two tracks while a warp waits (second review, case 2)
+    spawn_track(50, 50, 1, 0);
+    spawn_track(67, 50, 1, 0);
+    spawn_track(50, 67, 1, 0);
+    spawn_track(33, 84, 1, 0);
+    a = model.find_track(50, 50);
+    b = model.find_track(67, 50);
+    c = model.find_track(50, 67);
+    d = model.find_track(33, 84);
+    begin
+      longint p0;
+      push_track(50, 50, 1, 1, 1, 31);
+      quiesce(30);
+      p0 = next_phase0(cycle + 45);
+      // warp accepted so that its first chance falls in the move slot
+      goto_cycle(p0 - 4);
+      send_warp(warp_word(ONE * 9 / 10, 0, 0, ONE * 9 / 10, 16 * 5, 16 * 8));
+      goto_cycle(p0 - 1);
+      ev(51, 51, 1, sensor_us);
+      wait_warp_commit();
+      quiesce();
+      if (a < 0 || b < 0 || c < 0 || d < 0 || !model.valid[a] || model.valid[b] || model.valid[c] || !model.valid[d])
+        fail("test setup: case 2 did not leave A and D only");
+    end
+    expire_tracks();
+
+    // inactivity: limit, the ahead exception and a changed limit
+    spawn_track(30, 30, 1, 0);
+    a = model.find_track(30, 30);
+    begin
+      longint base = sensor_us - 2 - (sensor_us - 2) % 2;
+      ev(100, 200, 0, base + 2 * 5000);
+      quiesce();
+      if (a < 0 || !model.valid[a]) fail("test setup: track dropped at age INACTIVE");
+      ev(100, 210, 0, base - 2 * 100);
+      quiesce();
+      if (a < 0 || !model.valid[a]) fail("test setup: track dropped with its last tick ahead of now");
+      ev(100, 220, 0, base + 2 * 5001);
+      quiesce();
+      if (a >= 0 && model.valid[a]) fail("test setup: track kept past INACTIVE");
+      sensor_us = base + 2 * 5002;
+    end
+    ring_write(5, 300);
+    spawn_track(30, 30, 1, 0);
+    spawn_track(60, 100, 0, 1);
+    move_track(60, 100, 0, 1, 0);
+    for (int i = 0; i < 10; i++) begin
+      ev(110, 20 + i, 1, sensor_us);
+      sensor_us += 60;
+    end
+    quiesce();
+    ring_write(5, 5000);
+    expire_tracks();
+
+    // refused spawns with a full table
+    a = model.stat_refused;
+    for (int i = 0; i < model.n_tracks + 3; i++) corner_recipe(10 + 22 * (i % 5), 10 + 22 * (i / 5), 1, 0);
+    quiesce();
+    ring_expect('h11, model.stat_refused);
+    if (model.stat_refused != a + 3) fail("test setup: expected three refused spawns");
+    expire_tracks();
+  endtask
+
+  // WARPS
+  task automatic test_warps();
+    int words [0:119];
+    $readmemh("tests/cases/warps.hex", words);
+
+    // arithmetic: model against the generated cases, design by drop reports
+    for (int k = 0; k < 24; k++) begin
+      int a00 = sext(words[5 * k][15:0], 16);
+      int a01 = sext(words[5 * k][31:16], 16);
+      int a10 = sext(words[5 * k + 1][15:0], 16);
+      int a11 = sext(words[5 * k + 1][31:16], 16);
+      int tx = sext(words[5 * k + 2][12:0], 13);
+      int ty = sext(words[5 * k + 2][25:13], 13);
+      int px = sext(words[5 * k + 3][12:0], 13);
+      int py = sext(words[5 * k + 3][25:13], 13);
+      if (warp_coord(a00, a01, tx, px, py) != sext(words[5 * k + 4][12:0], 13) ||
+          warp_coord(a10, a11, ty, px, py) != sext(words[5 * k + 4][25:13], 13))
+        fail($sformatf("model warp arithmetic differs from case %0d", k));
+      if (k % 3 == 0) begin
+        spawn_track(30, 40, 1, 0);
+        spawn_track(90, 200, 0, 1);
+        spawn_track(64, 128, 1, 2);
+      end
+      send_warp(warp_word(a00, a01, a10, a11, tx, ty));
+      wait_warp_commit();
+      if (k % 3 == 2) expire_tracks(2, 250);
+    end
+    quiesce();
+    expire_tracks(2, 250);
+
+    // a move in each cycle around the commit (R4)
+    spawn_track(40, 100, 1, 0);
+    for (int k = 0; k < 15; k++) begin
+      int t = model.find_track(40 + (k % 2), 100);
+      int x = 40 + (k % 2);
+      longint p0;
+      longint w;
+      if (t < 0) begin
+        fail("test setup: R4 track lost");
+        break;
+      end
+      push_track(x, 100, (k % 2) ? -1 : 1, 0, 1, 31);
+      quiesce(30);
+      p0 = next_phase0(cycle + 30);
+      w = p0 - 12 + k;
+      if (w < p0 - 1) begin
+        goto_cycle(w);
+        send_warp(warp_word(ONE, 0, 0, ONE, (k % 2) ? -32 : 32, 0));
+        goto_cycle(p0 - 1);
+        ev(x + ((k % 2) ? -1 : 1), 100, 1, sensor_us);
+      end else begin
+        goto_cycle(p0 - 1);
+        ev(x + ((k % 2) ? -1 : 1), 100, 1, sensor_us);
+        goto_cycle(w);
+        send_warp(warp_word(ONE, 0, 0, ONE, (k % 2) ? -32 : 32, 0));
+      end
+      sensor_us += 2;
+      wait_warp_commit();
+      quiesce();
+      // undo the warp so the track is back at its column
+      send_warp(warp_word(ONE, 0, 0, ONE, (k % 2) ? 32 : -32, 0));
+      wait_warp_commit();
+    end
+    expire_tracks(2, 250);
+
+    // a spawn in each cycle around the commit (R4, second review case 1)
+    for (int k = 0; k < 15; k++) begin
+      longint p0;
+      longint w;
+      spawn_track(40, 100, 1, 0);
+      corner_recipe(60, 100, 1, 0);
+      void'(ev_queue.pop_back());
+      sensor_us -= 2;
+      quiesce(30);
+      p0 = next_phase0(cycle + 50);
+      w = p0 + 20 - 40 + k;
+      goto_cycle(w);
+      send_warp(warp_word(ONE, 0, 0, ONE, 5 * 16, 0));
+      goto_cycle(p0 - 1);
+      ev(60, 100, 1, sensor_us);
+      sensor_us += 2;
+      wait_warp_commit();
+      quiesce();
+      expire_tracks(2, 250);
+    end
+
+    // a warp that closes two pairs and a chain (R5)
+    spawn_track(20, 50, 1, 0);
+    spawn_track(20, 67, 1, 0);
+    spawn_track(80, 50, 1, 0);
+    spawn_track(97, 50, 1, 0);
+    spawn_track(20, 120, 1, 0);
+    spawn_track(37, 120, 1, 0);
+    spawn_track(54, 120, 1, 0);
+    send_warp(warp_word(ONE * 15 / 16, 0, 0, ONE * 15 / 16, 16 * 2, 16 * 2));
+    wait_warp_commit();
+    quiesce();
+    expire_tracks(2, 250);
+
+    // every track dropped by one warp under held backpressure (R3)
+    trk_mode = READY_HOLD;
+    for (int i = 0; i < model.n_tracks; i++) corner_recipe(10 + 22 * (i % 5), 10 + 22 * (i / 5), 1, 0);
+    gap(150);
+    for (int i = 0; i < 3; i++) push_track(10 + 22 * i, 10, 1, 0, 1);
+    for (int i = 0; i < 30; i++) ev(120, 250 - i, 0, sensor_us);
+    drain_stream();
+    settle(400);
+    if (model.live_tracks() != model.n_tracks) fail("test setup: R3 table not full");
+    send_warp(warp_word(ONE, 0, 0, ONE, 16 * 200, 0));
+    settle(300);
+    if (model.warp_pending()) fail("test setup: R3 warp did not commit under backpressure");
+    for (int i = 0; i < 4; i++) corner_recipe(20 + 30 * i, 230, 1, 0);
+    settle(300);
+    trk_mode = READY_ALWAYS;
+    quiesce();
+    if (model.live_tracks() != 4) fail("test setup: R3 respawn count differs");
+    expire_tracks(2, 250);
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int low_cycles = 20, bit async = 0);
+    if (async) #(period_ns - 0.2 - drive_delay);
+    rst_n = 0;
+    settle(low_cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic traffic(int events);
+    for (int i = 0; i < events; i++) begin
+      if (i % 40 == 0) corner_recipe(pick(8, 119), pick(8, 247), 1, pick(0, 3));
+      ev(pick(-40, 140), pick(0, 255), pick(0, 1), sensor_us);
+      sensor_us++;
+    end
+  endtask
+
+  task automatic test_resets();
+    longint p0;
+
+    // R1: a late sensor time right after the reset, and 40 ms later
+    sensor_us = 40000;
+    spawn_track(30, 30, 1, 0);
+    sensor_us += 40000;
+    spawn_track(30, 30, 1, 0);
+    expire_tracks();
+
+    // R2: ring reset alone after one write, mid-traffic
+    ring_write(0, 20);
+    traffic(150);
+    settle(300);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 0;
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1;
+    quiesce();
+    ring_expect(0, 0);
+    traffic(100);
+    quiesce();
+    ring_expect('h10, model.stat_outside);
+
+    // ring reset alone after two writes
+    ring_write(0, 30);
+    ring_write(1, 10);
+    traffic(150);
+    settle(300);
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 0;
+    repeat (2) @(posedge ring_clk);
+    // R10: a frame in the first cycle after the ring reset ends
+    #1.0;
+    ring_rst_n = 1;
+    ring_in_valid = 1;
+    ring_in_data = 0;
+    ring_byte(1, 8'h03);
+    ring_byte(1, 8'h37);
+    ring_byte(1, 8'h00);
+    ring_byte(0, 0);
+    settle(110);
+    load_core_config();
+    quiesce();
+    ring_expect(3, 16'h0037);
+    ring_expect(1, 0);
+    traffic(100);
+    quiesce();
+
+    // core reset alone after one ring write, mid-traffic
+    ring_write(0, 12);
+    traffic(200);
+    settle(400);
+    core_reset_pulse(10);
+    wait_core_ready();
+    if (model.cfg.origin_x != 12 || model.cfg.origin_y != 0) fail("test setup: core reloaded the wrong origin");
+    traffic(100);
+    quiesce();
+    ring_expect('h10, model.stat_outside);
+
+    // core reset alone after two ring writes, with an event and a warp
+    // waiting in the first cycle after the sweep (R10)
+    ring_write(0, 5);
+    ring_write(1, 7);
+    traffic(200);
+    settle(300);
+    send_warp(warp_word(ONE, 0, 0, ONE, 3, -3));
+    begin
+      int prior = warps_accepted;
+      int limit = 0;
+      warp_valid = 1;
+      warp_data = warp_word(ONE, 0, 0, ONE, -3, 3);
+      settle(3);
+      core_reset_pulse(10);
+      while (core_state != CORE_RUN) settle(1);
+      if (last_accept != model.phase0) fail("no event taken in the first cycle with ev_ready");
+      while (warps_accepted == prior && limit < 100) begin
+        settle(1);
+        limit++;
+      end
+      warp_valid = 0;
+      if (warps_accepted == prior) fail("warp waiting over the reset never taken");
+    end
+    traffic(100);
+    quiesce();
+
+    // ring write during a core reset
+    traffic(100);
+    settle(200);
+    rst_n = 0;
+    settle(5);
+    ring_frame(0, 8'h00, 16'd9);
+    settle(20);
+    rst_n = 1;
+    wait_core_ready();
+    if (model.cfg.origin_x != 9) fail("test setup: write during the reset not loaded");
+    traffic(100);
+    quiesce();
+    ring_expect('h12, 1);
+
+    // rst_n falling 200 ps before an edge with ev_valid and ev_ready high
+    // (second review, case 3)
+    ring_write(0, 0);
+    ring_write(1, 0);
+    traffic(60);
+    settle(100);
+    p0 = next_phase0(cycle + 5);
+    goto_cycle(p0);
+    core_reset_pulse(7, 1);
+    wait_core_ready();
+    traffic(60);
+    quiesce();
+    ring_expect('h10, model.stat_outside);
+    ring_expect('h11, model.stat_refused);
+  endtask
+
+  // RING
+  task automatic test_ring();
+    int values [7] = '{16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h8000, 16'h7FFF, 16'h1234, 16'hFFFE};
+    int got;
+
+    ring_expect('h12, 1);
+    ring_expect('h10, 0);
+    ring_expect('h11, 0);
+    for (int a = 0; a < 7; a++) ring_expect(a, RESET_REG[a]);
+
+    // every register written, read back with unused bits clear
+    for (int a = 0; a < 7; a++) ring_frame(0, a[6:0], values[a][15:0]);
+    for (int a = 0; a < 7; a++) ring_expect(a, values[a] & REG_MASK[a]);
+    // read-only and unknown addresses
+    ring_frame(0, 8'h10, 16'h5555);
+    ring_frame(0, 8'h12, 16'h0000);
+    ring_frame(0, 8'h07, 16'h5555);
+    ring_frame(0, 8'h7F, 16'h5555);
+    ring_expect('h10, 0);
+    ring_expect('h12, 1);
+    ring_expect('h07, 0);
+    ring_expect('h13, 0);
+    ring_expect('h7F, 0);
+
+    // hop counting: frames for other instances pass unchanged but for the hop
+    for (int h = 1; h <= 9; h++) begin
+      ring_frame(h[7:0], 8'h00, 16'hBEEF);
+      ring_frame(h[7:0], 8'h85, 16'hCAFE);
+    end
+    ring_frame(8'hFF, 8'h00, 16'h0001);
+    ring_expect(0, 16'h03FF);
+    // a partial frame is ended by a gap and writes nothing
+    ring_frame(0, 8'h02, 16'h0011, 3);
+    ring_frame(0, 8'h02, 16'h0011, 2);
+    ring_expect(2, 16'h7FFF);
+    // back to back frames
+    ring_byte(1, 0);
+    ring_byte(1, 8'h02);
+    ring_byte(1, 8'h19);
+    ring_byte(1, 8'h00);
+    ring_byte(1, 3);
+    ring_byte(1, 8'h82);
+    ring_byte(1, 8'h00);
+    ring_byte(1, 8'h00);
+    ring_byte(0, 0);
+    repeat (3) ring_byte(0, 0);
+    ring_expect(2, 16'h0019);
+
+    // disabled core: events have no effect, outside ones are not counted
+    for (int a = 0; a < 6; a++) ring_frame(0, a[6:0], RESET_REG[a][15:0]);
+    ring_write(6, 0);
+    corner_recipe(30, 30, 1, 0);
+    ev(200, 30, 1, sensor_us);
+    quiesce();
+    if (model.n_spawns != 0 || model.stat_outside != 0) fail("test setup: disabled core took effect");
+    ring_expect('h10, 0);
+    ring_write(6, 1);
+
+    // status counters
+    for (int i = 0; i < 37; i++) ev_sensor(300 + i, 20, 1, sensor_us);
+    quiesce();
+    ring_expect('h10, 37);
+    for (int i = 0; i < model.n_tracks + 2; i++) corner_recipe(10 + 22 * (i % 5), 10 + 22 * (i / 5), 1, 0);
+    quiesce();
+    ring_expect('h11, 2);
+    expire_tracks();
+
+    // a short inactivity limit drops a fresh track
+    ring_write(5, 1);
+    spawn_track(60, 60, 1, 0);
+    ev(120, 250, 0, sensor_us + 4);
+    sensor_us += 6;
+    quiesce();
+    if (model.live_tracks() != 0) fail("test setup: INACTIVE of 1 kept the track");
+    ring_write(5, 5000);
+    ring_expect(5, 5000);
+  endtask
+
+  // SURFACE
+  task automatic test_surface();
+    int words [0:1919];
+    int spot = 0;
+    $readmemh("tests/cases/corner_windows.hex", words);
+
+    // R1: a late sensor time right after the reset
+    sensor_us = 40000;
+    spawn_track(30, 30, 1, 0);
+    expire_tracks(2, 2);
+
+    // equal tick of the other polarity keeps the pixel (second review, case 4)
+    sensor_us += 1000;
+    ev(60 + 3, 60 + 1, 1, 101);
+    ev(60 + 3, 60 + 1, 0, 100);
+    ev(60 + 3, 60 + 0, 1, 102);
+    ev(60 + 3, 60 - 1, 1, 102);
+    for (int i = 0; i < 4; i++) ev(60 + OUTER_X[3 + i], 60 + OUTER_Y[3 + i], 1, 103);
+    ev(60, 60, 1, 104);
+    quiesce(45);
+    if (model.find_track(60, 60) < 0) fail("model: equal tick of the other polarity replaced the pixel");
+    sensor_us = 2000;
+    expire_tracks(2, 2);
+
+    // corner windows with stale, fresh, tied and re-hit pixels
+    for (int w = 0; w < 40; w++) begin
+      int header = words[48 * w];
+      int cx = 8 + 24 * (w % 5);
+      int cy = 8 + 24 * (w / 5);
+      int tick = header & 32'h7FFF;
+      bit pol = header[30];
+      int n = (header >> 24) & 63;
+      for (int i = 1; i <= n; i++) begin
+        int word = words[48 * w + i];
+        ev(cx + sext((word >> 24) & 15, 4), cy + sext((word >> 20) & 15, 4), word[16], 2 * (word & 32'h7FFF));
+      end
+      // clear tracks near the window so that its corner shows as a spawn
+      ev(2, 2 + 2 * w, 0, 2 * ((tick + 16000) & 32'h7FFF));
+      drain_stream();
+      ev(cx, cy, pol, 2 * tick + 1);
+      drain_stream();
+      settle(2);
+      if (model.last_corner != header[31])
+        fail($sformatf("model corner decision %0d differs from window %0d", model.last_corner, w));
+    end
+    quiesce();
+  endtask
+
+  // RUN CONTROL
+  longint watchdog_ns = 4_000_000;
+
+  initial begin
+    model = new();
+    foreach (ring_reg[i]) ring_reg[i] = RESET_REG[i];
+    foreach (ring_check[i]) ring_check[i] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    if ($test$plusargs("verbose")) model.verbose = 1;
+    void'($value$plusargs("tracks=%d", model.n_tracks));
+    random_state = 32'h9E3779B9 ^ (seed * 7919);
+    if (random_state == 0) random_state = 1;
+    $display("lupus_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // power-up: both resets together
+    #25.0;
+    ring_rst_n = 1;
+    #30.0;
+    @(posedge clk);
+    #(drive_delay);
+    rst_n = 1;
+    wait_core_ready();
+
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "edges":    test_edges();
+      "tracks":   test_tracks();
+      "warps":    test_warps();
+      "resets":   test_resets();
+      "ring":     test_ring();
+      "surface":  test_surface();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+  // stop early once the run has clearly failed
+  bit give_up = 0;
+
+  initial begin
+    wait (give_up);
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  bit finishing = 0;
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1;
+    trk_mode = READY_ALWAYS;
+    hold_stream = 0;
+    if (failures == 0) quiesce(60);
+    if (core_state == CORE_RUN && model.fifo_reserved != 0)
+      fail($sformatf("%0d report entries still reserved at the end", model.fifo_reserved));
+    failures += model.errors;
+    $display("lupus_tb: %0d events, %0d corners, %0d spawns, %0d moves, %0d drops, %0d refused, %0d warps, %0d reports, %0d ring bytes checked",
+             model.n_events, model.n_corners, model.n_spawns, model.n_moves, model.n_drops,
+             model.n_refused, model.n_commits, model.n_reports, ring_bytes_checked);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("lupus_tb: %0d failures", failures);
+      $display("BENCH FAIL");
+      $error("lupus_tb: %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+endmodule
