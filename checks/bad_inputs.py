@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+"""Deliberately broken copies of the checks' inputs, each of which its check must fail on."""
+
+import argparse
+import csv
+import os
+import re
+import shutil
+import sys
+
+
+def stop(message):
+    print(f"bad_inputs: {message}")
+    sys.exit(1)
+
+
+def replace_once(text, old, new, where):
+    if text.count(old) != 1:
+        stop(f"{where}: expected exactly one {old!r}, found {text.count(old)}")
+    return text.replace(old, new)
+
+
+# CHAIN LIST WITH TWO FLOPS SWAPPED
+def swap_chain_list(source, target, chain=3, position=100):
+    with open(source, newline="") as stream:
+        rows = list(csv.reader(stream))
+    index = [number for number, row in enumerate(rows)
+             if row[:2] in ([str(chain), str(position)], [str(chain), str(position + 1)])]
+    if len(index) != 2:
+        stop(f"{source}: chain {chain} has no positions {position} and {position + 1}")
+    first, second = index
+    rows[first][3], rows[second][3] = rows[second][3], rows[first][3]
+    with open(target, "w", newline="") as stream:
+        csv.writer(stream, lineterminator="\n").writerows(rows)
+
+
+# NETLIST WITH ONE LINK BROKEN
+# The scan input of one flop is tied to the scan input of the flop before it, so the
+# chain skips a flop and the skipped flop drives no scan input.
+def break_link(source, chains, target, chain=5, position=500):
+    with open(chains, newline="") as stream:
+        names = {(row["chain"], row["position"]): row["instance"] for row in csv.DictReader(stream)}
+    victim = names.get((str(chain), str(position)))
+    if victim is None:
+        stop(f"{chains}: no chain {chain} position {position}")
+    with open(source) as stream:
+        text = stream.read()
+    head = re.search(r"\\" + re.escape(victim) + r"\s+\(", text)
+    if not head:
+        stop(f"{source}: no instance {victim}")
+    end = text.index(";", head.end())
+    statement = text[head.end():end]
+    skipped = names[(str(chain), str(position - 1))]
+    before = re.search(r"\\" + re.escape(skipped) + r"\s+\(", text)
+    skipped_si = re.search(r"\.SI\(([^)]*)\)", text[before.end():text.index(";", before.end())]).group(1)
+    changed = re.sub(r"\.SI\([^)]*\)", lambda _: f".SI({skipped_si})", statement, count=1)
+    if changed == statement:
+        stop(f"{source}: {victim} has no SI connection to change")
+    with open(target, "w") as stream:
+        stream.write(text[:head.end()] + changed + text[end:])
+
+
+# RTL WITH ONE CONTROL REGISTER LEFT WITHOUT RESET
+def drop_reset(sources, target_dir):
+    os.makedirs(target_dir, exist_ok=True)
+    copies = []
+    changed = False
+    for source in sources:
+        target = os.path.join(target_dir, os.path.basename(source))
+        shutil.copyfile(source, target)
+        if os.path.basename(source) == "surface_sequencer.sv":
+            with open(target) as stream:
+                text = stream.read()
+            text = replace_once(text, "slot_phase <= 5'b00001;", "slot_phase <= {slot_phase[3:0], slot_phase[4]};",
+                                target)
+            with open(target, "w") as stream:
+                stream.write(text)
+            changed = True
+        copies.append(target)
+    if not changed:
+        stop("no surface_sequencer.sv among the sources")
+    print(" ".join(copies))
+
+
+# NETLIST WITH A THIRD OF ITS CELLS IN SLVT
+def raise_slvt(source, target):
+    with open(source) as stream:
+        lines = stream.readlines()
+    count = 0
+    with open(target, "w") as stream:
+        for line in lines:
+            match = re.match(r"^(\s*\w+_ASAP7_75t_)L(\s)", line)
+            if match:
+                count += 1
+                if count % 3 != 0:
+                    line = match.group(1) + "SL" + line[match.end() - 1:]
+            stream.write(line)
+    if count == 0:
+        stop(f"{source}: no LVT cells")
+
+
+# FLOORPLAN WITH THE TOP QUARTER OF ITS ROWS REMOVED
+def shrink_core(source, target):
+    with open(source) as stream:
+        lines = stream.readlines()
+    heights = sorted({int(line.split()[4]) for line in lines if line.startswith("ROW ")})
+    if not heights:
+        stop(f"{source}: no rows")
+    limit = heights[len(heights) * 3 // 4]
+    with open(target, "w") as stream:
+        for line in lines:
+            if line.startswith("ROW ") and int(line.split()[4]) >= limit:
+                continue
+            stream.write(line)
+
+
+# LAYOUT WITH ONE SLICE REGISTER MOVED BY 2 UM
+def move_slice(source, sites, target):
+    with open(sites, newline="") as stream:
+        victim = next(csv.DictReader(stream))["instance"]
+    with open(source) as stream:
+        text = stream.read()
+    pattern = re.compile(r"(- " + re.escape(victim) + r" \S+ \+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)")
+    match = pattern.search(text)
+    if not match:
+        stop(f"{source}: slice register {victim} not placed")
+    x = int(match.group(2)) + 2000
+    with open(target, "w") as stream:
+        stream.write(text[:match.start()] + f"{match.group(1)}{x} {match.group(3)}" + text[match.end():])
+
+
+# LAYOUT WITH CLOCK PINS MOVED
+# Each named pin leaves its net of the tree and joins either the net of the clk port, so it
+# is clocked ahead of the tree, or the leaf net of the nearest flop, so it is clocked with
+# the registers instead of after them.
+def reclock(source, target, onto, *pins):
+    with open(source) as stream:
+        text = stream.read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    nets = text[start:end]
+    places = {}
+    flops = []
+    if onto == "nearest":
+        for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                            text[:start], re.M):
+            places[name] = (int(x), int(y))
+            if master.startswith("SDFH"):
+                flops.append((name, int(x), int(y)))
+    for pin in pins:
+        instance, name = pin.rsplit("/", 1)
+        token = f" ( {instance} {name} )"
+        if nets.count(token) != 1:
+            stop(f"{source}: pin {pin} is on {nets.count(token)} nets")
+        nets = nets.replace(token, "", 1)
+        if onto == "root":
+            anchor = re.search(r"\n\s*- clk \( PIN clk \)", nets)
+        else:
+            if instance not in places:
+                stop(f"{source}: {instance} is not placed")
+            x, y = places[instance]
+            nearest = min(flops, key=lambda flop: abs(flop[1] - x) + abs(flop[2] - y))[0]
+            anchor = re.search(re.escape(f" ( {nearest} CLK )"), nets)
+        if not anchor:
+            stop(f"{source}: no net to move {pin} to")
+        nets = nets[:anchor.end()] + token + nets[anchor.end():]
+    with open(target, "w") as stream:
+        stream.write(text[:start] + nets + text[end:])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["swap-chain-list", "break-link", "drop-reset", "raise-slvt", "shrink-core",
+                                         "move-slice", "reclock"])
+    parser.add_argument("inputs", nargs="+")
+    args = parser.parse_args()
+    handlers = {"swap-chain-list": swap_chain_list, "break-link": break_link, "drop-reset": None,
+                "raise-slvt": raise_slvt, "shrink-core": shrink_core, "move-slice": move_slice,
+                "reclock": reclock}
+    if args.kind == "drop-reset":
+        drop_reset(args.inputs[:-1], args.inputs[-1])
+    else:
+        handlers[args.kind](*args.inputs)
+
+
+if __name__ == "__main__":
+    main()

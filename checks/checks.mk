@@ -1,0 +1,119 @@
+# OWN CHECKS
+# Targets that sign-off does not measure. Each script prints one PASS or FAIL line with its figure
+# and exits non-zero when the check fails or cannot run. The Makefile sets BUILD, RTL_FILES,
+# SYNTH_NETLIST, PLACED_DEF and FINAL_DEF, and the simulator's make include sets SIM_COMMAND.
+CHECK_DIR := $(BUILD)/checks
+CHECK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/pnr/2_scan_swap.def
+CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.csv
+CHECK_SLICES ?= $(BUILD)/pnr/slices.csv
+CHECK_SDC ?= constraints/func.sdc
+
+# The clock checks read the routed layout with its parasitics once it exists, the tree's before.
+CHECK_CTS_DEF ?= $(BUILD)/pnr/7_cts.def
+CHECK_CLOCK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_CTS_DEF))
+CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(FINAL_DEF:.def=.spef)))
+CLOCK_WORK = $(CHECK_DIR)/clock/$(basename $(notdir $(1)))
+
+CELL_MODELS := $(CHECK_DIR)/models/cells.v
+
+CHECK_TARGETS := check-scan-shift check-xprop check-slvt-share check-utilization check-slices \
+  check-sram-clock check-clock-tree
+.PHONY: checks checks-bad $(CHECK_TARGETS)
+
+# Every check runs even when an earlier one failed, and the last line counts them.
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECK_TARGETS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+$(CELL_MODELS): checks/cell_models.py checks/liberty.py
+	@mkdir -p $(@D)
+	python3 checks/cell_models.py --platform $(CHECK_PLATFORM) --cache $(@D)/cells.json -o $@
+
+# SCAN SHIFT
+check-scan-shift:
+	python3 checks/scan_shift.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --platform $(CHECK_PLATFORM) \
+	  --work $(CHECK_DIR)/scan_shift --simulator '$(SIM_COMMAND)'
+
+# X PROPAGATION
+check-xprop: $(CELL_MODELS)
+	python3 checks/xprop.py $(RTL_FILES) --cells $(CELL_MODELS) --label RTL \
+	  --work $(CHECK_DIR)/xprop/rtl --simulator '$(SIM_COMMAND)'
+	python3 checks/xprop.py $(SYNTH_NETLIST) --cells $(CELL_MODELS) --label "synthesized netlist" \
+	  --work $(CHECK_DIR)/xprop/synth --simulator '$(SIM_COMMAND)'
+
+# THRESHOLD VOLTAGE
+check-slvt-share:
+	python3 checks/slvt_share.py $(SYNTH_NETLIST)
+	python3 checks/slvt_share.py $(CHECK_DEF)
+
+# FLOORPLAN
+check-utilization:
+	python3 checks/utilization.py $(CHECK_FLOORPLAN_DEF) --platform $(CHECK_PLATFORM)
+
+check-slices:
+	python3 checks/slices.py $(CHECK_DEF) --sites $(CHECK_SLICES)
+
+# CLOCKS
+check-sram-clock:
+	python3 checks/clock_checks.py sram_clock $(CHECK_CLOCK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF))
+
+check-clock-tree:
+	python3 checks/clock_checks.py clock_tree $(CHECK_CLOCK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF))
+
+# BAD INPUTS
+# Each check must fail on a broken copy of its input, and for the reason that was broken in.
+# The copies start from the placed and tree databases, which exist before the routed one.
+BAD_DIR := $(CHECK_DIR)/bad
+CHECK_BAD_DEF ?= $(PLACED_DEF)
+BAD_SRAMS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank_$(bank).u_sram.macro/clk) u_update.spawn.template_sram.macro/clk
+BAD_PORT_REGISTER := u_sequencer.ev_ready$$_SDFF_PP0_/CLK
+
+# name, expected text, command
+expect_fail = { $(3); } > $(BAD_DIR)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q -- '$(2)' $(BAD_DIR)/$(1).log; then \
+    echo "checks-bad $(1): failed as it must: $$(grep -m1 ': FAIL ' $(BAD_DIR)/$(1).log)"; \
+  else tail -20 $(BAD_DIR)/$(1).log; echo "checks-bad $(1): did not fail as it must"; exit 1; fi
+
+checks-bad: $(CELL_MODELS)
+	@mkdir -p $(BAD_DIR)
+	@python3 checks/bad_inputs.py swap-chain-list $(CHECK_CHAINS) $(BAD_DIR)/swapped_chains.csv
+	@$(call expect_fail,scan_shift_swapped,chain 3 position 100: netlist has,\
+	  python3 checks/scan_shift.py --def $(CHECK_BAD_DEF) --chains $(BAD_DIR)/swapped_chains.csv \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/scan_shift_swapped --simulator '$(SIM_COMMAND)')
+	@python3 checks/bad_inputs.py break-link $(BAD_DIR)/scan_shift_swapped/netlist.v $(CHECK_CHAINS) \
+	  $(BAD_DIR)/broken_link.v
+	@$(call expect_fail,scan_shift_broken,chain 5: shift gives length,\
+	  python3 checks/scan_shift.py --netlist $(BAD_DIR)/broken_link.v --chains $(CHECK_CHAINS) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/scan_shift_broken --simulator '$(SIM_COMMAND)')
+	@$(call expect_fail,xprop,ev_ready unknown in,\
+	  python3 checks/xprop.py $$(python3 checks/bad_inputs.py drop-reset $(RTL_FILES) $(BAD_DIR)/rtl) \
+	  --cells $(CELL_MODELS) --label "RTL without the slot phase reset" --work $(BAD_DIR)/xprop \
+	  --simulator '$(SIM_COMMAND)')
+	@python3 checks/bad_inputs.py raise-slvt $(SYNTH_NETLIST) $(BAD_DIR)/slvt.v
+	@$(call expect_fail,slvt_share,FAIL SLVT,python3 checks/slvt_share.py $(BAD_DIR)/slvt.v)
+	@python3 checks/bad_inputs.py shrink-core $(CHECK_FLOORPLAN_DEF) $(BAD_DIR)/small_core.def
+	@$(call expect_fail,utilization,FAIL utilization,\
+	  python3 checks/utilization.py $(BAD_DIR)/small_core.def --platform $(CHECK_PLATFORM))
+	@python3 checks/bad_inputs.py move-slice $(CHECK_BAD_DEF) $(CHECK_SLICES) $(BAD_DIR)/moved_slice.def
+	@$(call expect_fail,slices,1 beyond it,\
+	  python3 checks/slices.py $(BAD_DIR)/moved_slice.def --sites $(CHECK_SLICES))
+	@python3 checks/bad_inputs.py reclock $(CHECK_CTS_DEF) $(BAD_DIR)/srams_on_leaves.def nearest $(BAD_SRAMS)
+	@$(call expect_fail,sram_clock,leads the registers,\
+	  python3 checks/clock_checks.py sram_clock $(BAD_DIR)/srams_on_leaves.def --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/srams_on_leaves)
+	@python3 checks/bad_inputs.py reclock $(CHECK_CTS_DEF) $(BAD_DIR)/early_port_register.def root \
+	  '$(BAD_PORT_REGISTER)'
+	@$(call expect_fail,clock_tree,port registers of clk beyond,\
+	  python3 checks/clock_checks.py clock_tree $(BAD_DIR)/early_port_register.def --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/early_port_register)
+	@echo "checks-bad: every check failed on its bad input"

@@ -1,0 +1,162 @@
+# Clock arrivals at every register and SRAM, the port registers, and hold at the SRAM inputs, at one corner.
+set platform_dir $::env(PLATFORM_DIR)
+set corner $::env(CHECK_CORNER)
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+
+# LIBRARIES AND LAYOUT
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a
+             fakeram7_256x256 fakeram7_64x256} {
+  read_lef $platform_dir/lef/$lef.lef
+}
+foreach vt {LVT SLVT RVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+  }
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+# The SRAMs have a typical view alone; the constraints derate it.
+read_liberty $platform_dir/lib/NLDM/fakeram7_256x256.lib
+read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+read_def $::env(CHECK_DEF)
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set out [open $::env(CHECK_OUT).new w]
+puts $out "CORNER $corner [expr {$spef ne "" ? "spef" : "placement"}]"
+foreach clock [all_clocks] {
+  puts $out "CLOCK [get_name $clock] [get_property $clock period]"
+}
+
+# CLOCK SINKS
+# Late and early arrival of the rising edge at each register and SRAM clock pin.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $master]} {
+      set kind SRAM
+    } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+      set kind REG
+    } else {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    puts $out "SINK $name $kind [get_full_name $pin] $early $late"
+  }
+}
+
+# PORT REGISTERS
+# The first flops behind every input and the last flops ahead of every output, found through
+# buffers, inverters and any other logic within a few levels. The clocks, scan_en (which reaches
+# every flop) and rst_n (timed without clock latency) are left out.
+set skipped {clk ring_clk scan_en rst_n}
+set block [ord::get_db_block]
+proc is_flop {master} {
+  return [regexp {^(SDFH|DFF)} $master]
+}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set start [$bterm getNet]
+  if {$port in $skipped || $start eq "NULL"} {
+    continue
+  }
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [list $start 0]]
+  set seen {}
+  set found {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_flop $master]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      if {[string match fakeram* $master] || $depth >= 8} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+          lappend pending [list $next [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  foreach name [dict keys $found] {
+    puts $out "PORT $port $name"
+  }
+}
+
+# HOLD AT THE SRAM INPUTS
+# Slack of the early path into each SRAM input, and the buffers and delay cells between
+# it and its driving logic.
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set slack [get_property $pin slack_min]
+    set buffers 0
+    set named 0
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 50} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|HB|DLY)} $master]} {
+        break
+      }
+      incr buffers
+      if {[string match -nocase hold* [$driver getName]] || [string match HB* $master]} {
+        incr named
+      }
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+    puts $out "HOLD $pin_name $slack $buffers $named"
+  }
+}
+puts $out "END"
+close $out
+file rename -force $::env(CHECK_OUT).new $::env(CHECK_OUT)
