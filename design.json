@@ -66,7 +66,10 @@
       "+test=warps",
       "+test=resets",
       "+test=ring",
-      "+test=surface"
+      "+test=surface",
+      "+test=corners",
+      "+test=pairs",
+      "+test=templates"
     ]
   },
   "spec": "doc/interface.rst",

@@ -231,11 +231,6 @@ module lupus_tb;
     endcase
 
     if (core_state == CORE_RUN || core_state == CORE_FALLING) begin
-      if (core_state == CORE_FALLING && c >= reset_seen + 2) begin
-        if (ev_ready) fail("ev_ready high two cycles after rst_n was sampled low");
-        if (warp_ready) fail("warp_ready high two cycles after rst_n was sampled low");
-        if (ev_taken || warp_taken) fail("transfer accepted by a core in reset");
-      end
       rule = model.ready_rule(c);
       if (core_state == CORE_RUN) begin
         if (rule == 0 && ev_ready)
@@ -269,6 +264,12 @@ module lupus_tb;
       // held in reset, sweeping or loading
       if (rst_n && release_seen < 0) release_seen = c;
       if (!rst_n) release_seen = -1;
+      // From the third cycle after rst_n is sampled low, both ready outputs stay low
+      // until the clear sweep after the release is over.
+      if ((resets_seen > 0 || c > 8) && (release_seen < 0 || c < release_seen + 256)) begin
+        if (warp_ready) fail("warp_ready high during the core reset or the clear sweep");
+        if (ev_ready) fail("ev_ready high during the core reset or the clear sweep");
+      end
       if (trk_taken) begin
         if (c > reset_seen + 6) fail($sformatf("report after the core reset: %s", report_text(trk_word)));
         else void'(model.lost_match(c, trk_word));
@@ -1160,6 +1161,17 @@ module lupus_tb;
     quiesce();
     ring_expect('h10, model.stat_outside);
     ring_expect('h11, model.stat_refused);
+
+    // a reset pulse of one cycle, sampled once, with warp_ready toggling
+    for (int k = 0; k < 2; k++) begin
+      traffic(40);
+      quiesce();
+      settle(k);
+      core_reset_pulse(1);
+      wait_core_ready();
+    end
+    traffic(60);
+    quiesce();
   endtask
 
   // RING
@@ -1288,6 +1300,354 @@ module lupus_tb;
     quiesce();
   endtask
 
+  // CORNER RULE EDGES
+  // Windows on a grid 17 apart, so a corner always shows as a spawn. A one-tick
+  // inactivity limit drops every track soon after its spawn, and a core reset
+  // clears the surface when the grid is used up.
+  int edge_words [0:420*48-1];
+
+  task automatic test_corners();
+    int spot = 0;
+    $readmemh("tests/cases/edge_windows.hex", edge_words);
+    ring_write(5, 1);
+    for (int w = 0; w < 420; w++) begin
+      int header = edge_words[48 * w];
+      int cx = 8 + 17 * (spot % 7);
+      int cy = 8 + 17 * (spot / 7);
+      int tick = header & 32'h7FFF;
+      bit pol = header[30];
+      int n = (header >> 24) & 63;
+      if (header == 0) break;
+      for (int i = 1; i <= n; i++) begin
+        int word = edge_words[48 * w + i];
+        ev(cx + sext((word >> 24) & 15, 4), cy + sext((word >> 20) & 15, 4), word[16], 2 * (word & 32'h7FFF));
+      end
+      ev(cx, cy, pol, 2 * tick + 1);
+      drain_stream();
+      settle(2);
+      if (model.last_corner != header[31])
+        fail($sformatf("model corner decision %0d differs from edge window %0d", model.last_corner, w));
+      spot++;
+      if (spot == 7 * 14) begin
+        quiesce();
+        core_reset_pulse(3);
+        wait_core_ready();
+        spot = 0;
+      end
+    end
+    quiesce();
+    ring_expect('h11, model.stat_refused);
+    ring_write(5, 5000);
+  endtask
+
+  // SEPARATION
+  // Twelve tracks on a lattice 17 apart, spawned in a shuffled order, part of them
+  // dropped and spawned again so that index and birth order differ. Warps that keep
+  // or close the spacing and moves onto a neighbour then drop by the age and close
+  // matrices.
+  int lattice_x [12];
+  int lattice_y [12];
+  int full_lattices = 0;
+
+  task automatic shuffle(ref int order [12]);
+    for (int i = 0; i < 12; i++) order[i] = i;
+    for (int i = 11; i > 0; i--) begin
+      int j = pick(0, i);
+      int k = order[i];
+      order[i] = order[j];
+      order[j] = k;
+    end
+  endtask
+
+  task automatic build_lattice(int x0, int y0, bit by_column);
+    int order [12];
+    int keep [12];
+    for (int k = 0; k < 12; k++) begin
+      lattice_x[k] = by_column ? x0 + 17 * (k / 6) : x0 + 17 * (k % 6);
+      lattice_y[k] = by_column ? y0 + 17 * (k % 6) : y0 + 17 * (k / 6);
+    end
+    shuffle(order);
+    for (int k = 0; k < 12; k++) corner_recipe(lattice_x[order[k]], lattice_y[order[k]], 1, pick(0, 3));
+    quiesce(45);
+
+    // refresh a random half, let the rest expire, and spawn those again
+    for (int k = 0; k < 12; k++) keep[k] = pick(0, 1);
+    sensor_us += 2 * 3000;
+    for (int k = 0; k < 12; k++)
+      if (keep[k]) begin
+        ev(lattice_x[k], lattice_y[k], 1, sensor_us);
+        sensor_us += 2;
+      end
+    sensor_us += 2 * 2300;
+    ev(125, 2, 0, sensor_us);
+    sensor_us += 2;
+    quiesce(45);
+    shuffle(order);
+    for (int k = 0; k < 12; k++)
+      if (!keep[order[k]]) corner_recipe(lattice_x[order[k]], lattice_y[order[k]], 1, pick(0, 3));
+    quiesce(45);
+    if (model.live_tracks() == 12) full_lattices++;
+  endtask
+
+  task automatic test_pairs();
+    for (int round = 0; round < 14; round++) begin
+      int x0 = pick(8, 30);
+      int y0 = pick(8, 150);
+      bit by_column = round % 2;
+      build_lattice(x0, y0, by_column);
+
+      // spacing kept: a sub-pixel shift, then the shift back
+      send_warp(warp_word(ONE, 0, 0, ONE, pick(-7, 7), pick(-7, 7)));
+      wait_warp_commit();
+      send_warp(warp_word(ONE, 0, 0, ONE, 0, 0));
+      wait_warp_commit();
+      quiesce();
+
+      // a move onto a neighbour
+      for (int m = 0; m < 2; m++) begin
+        int k = pick(0, 11);
+        int t = model.find_track(lattice_x[k], lattice_y[k]);
+        int sx = 0;
+        int sy = 0;
+        if (t < 0) continue;
+        if (by_column) sy = (k % 6 == 5) ? -1 : ((k % 6 == 0) ? 1 : (pick(0, 1) ? 1 : -1));
+        else sx = (k % 6 == 5) ? -1 : ((k % 6 == 0) ? 1 : (pick(0, 1) ? 1 : -1));
+        move_track(lattice_x[k], lattice_y[k], sx, sy);
+      end
+
+      // spacing closed along the lattice rows or columns, or both
+      case (round % 3)
+        0: send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * x0 / 17, 0));
+        1: send_warp(warp_word(ONE, 0, 0, ONE * 16 / 17, 0, 16 * y0 / 17));
+        default: send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE * 16 / 17, 16 * x0 / 17, 16 * y0 / 17));
+      endcase
+      wait_warp_commit();
+      quiesce();
+      expire_tracks(125, 250);
+    end
+    if (full_lattices < 12) fail($sformatf("test setup: only %0d full lattices", full_lattices));
+  endtask
+
+  // TEMPLATES
+  // A sparse patch of pixels at every weight level, a spawn on it, and then moves
+  // whose result turns on one template weight: 16 events read the weight under test
+  // through one shift and 16 read an equal weight through another shift, so the
+  // raster order of the two shifts settles the tie and any change of the weight
+  // under test changes the move.
+  localparam int AGE3 = 40, AGE2 = 120, AGE1 = 300;
+  localparam int SHIFT_X [9] = '{-1, 0, 1, -1, 0, 1, -1, 0, 1};
+  localparam int SHIFT_Y [9] = '{-1, -1, -1, 0, 0, 0, 1, 1, 1};
+
+  int probe_i [32];
+  int probe_j [32];
+  int probes_run = 0;
+  int probe_events = 32;                // loop bounds kept as variables, not unrolled
+  int shift_count = 9;
+  int weight_levels = 4;
+
+  // move of track t for the probe events, with weight (ci, cj) replaced by cv
+  function automatic int probe_move(int t, int ci, int cj, int cv);
+    int score [9];
+    int high = 0;
+    foreach (score[k]) score[k] = 0;
+    for (int e = 0; e < probe_events; e++)
+      for (int k = 0; k < shift_count; k++) begin
+        int i = probe_i[e] - SHIFT_X[k];
+        int j = probe_j[e] - SHIFT_Y[k];
+        if (i >= 0 && i <= 15 && j >= 0 && j <= 15)
+          score[k] += (i == ci && j == cj) ? cv : int'(model.weight[t][i][j]);
+      end
+    foreach (score[k]) if (score[k] > high) high = score[k];
+    if (score[4] == high) return 4;
+    foreach (score[k]) if (score[k] == high) return k;
+    return 4;
+  endfunction
+
+  // every other value of (ai, aj) below, and of (bi, bj) above, turns the move
+  function automatic bit probe_turns(int t, int ai, int aj, int bi, int bj);
+    int right = probe_move(t, -1, -1, 0);
+    for (int v = 0; v < weight_levels; v++) begin
+      if (v < model.weight[t][ai][aj] && probe_move(t, ai, aj, v) == right) return 0;
+      if (bi >= 0 && v > model.weight[t][bi][bj] && probe_move(t, bi, bj, v) == right) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Finds shifts for a probe of A (weight lowered) and B (weight raised); B may
+  // be A itself for a raise only. Prefers a move back towards (hx, hy).
+  function automatic bit plan_probe(int t, int ai, int aj, int bi, int bj, int hx, int hy);
+    int rx = round_pixel(model.px[t]);
+    int ry = round_pixel(model.py[t]);
+    for (int pass = 0; pass < 2; pass++)
+      for (int ka = 0; ka < shift_count; ka++)
+        for (int kb = 0; kb < shift_count; kb++) begin
+          int ia = ai + SHIFT_X[ka];
+          int ja = aj + SHIFT_Y[ka];
+          int ib = bi + SHIFT_X[kb];
+          int jb = bj + SHIFT_Y[kb];
+          bit home = (SHIFT_X[ka] * (hx - rx) >= 0) && (SHIFT_Y[ka] * (hy - ry) >= 0);
+          if (ka == 4 || kb == 4 || ka == kb) continue;
+          if (pass == 0 && !home) continue;
+          if (ia < 0 || ia > 16 || ja < 0 || ja > 16 || ib < 0 || ib > 16 || jb < 0 || jb > 16) continue;
+          if (rx + ia - 8 < 0 || rx + ia - 8 > 127 || ry + ja - 8 < 0 || ry + ja - 8 > 255) continue;
+          if (rx + ib - 8 < 0 || rx + ib - 8 > 127 || ry + jb - 8 < 0 || ry + jb - 8 > 255) continue;
+          for (int e = 0; e < probe_events; e++) begin
+            probe_i[e] = (e % 2) ? ib : ia;
+            probe_j[e] = (e % 2) ? jb : ja;
+          end
+          if (bi == ai && bj == aj) begin
+            if (probe_turns(t, ai, aj, ai, aj)) return 1;
+          end else if (probe_turns(t, ai, aj, bi, bj)) begin
+            return 1;
+          end
+        end
+    return 0;
+  endfunction
+
+  task automatic run_probe(int t, bit pol);
+    int rx = round_pixel(model.px[t]);
+    int ry = round_pixel(model.py[t]);
+    for (int e = 0; e < 32; e++) begin
+      ev(rx + probe_i[e] - 8, ry + probe_j[e] - 8, pol, sensor_us);
+      sensor_us += 1;
+    end
+    quiesce(40);
+    probes_run++;
+  endtask
+
+  function automatic int age_of_level(int level, int variant);
+    case (level)
+      3: return variant ? AGE3 : 8;
+      2: return variant ? AGE2 : AGE3 + 1;
+      1: return variant ? AGE1 : AGE2 + 1;
+      default: return variant ? AGE1 + 1 : AGE1 + 1 + pick(0, 9000);
+    endcase
+  endfunction
+
+  function automatic bit on_circle(int dx, int dy);
+    for (int k = 0; k < 16; k++) if (INNER_X[k] == dx && INNER_Y[k] == dy) return 1;
+    for (int k = 0; k < 20; k++) if (OUTER_X[k] == dx && OUTER_Y[k] == dy) return 1;
+    return dx == 0 && dy == 0;
+  endfunction
+
+  task automatic template_episode(int n, int cx, int cy, int spawn_tick);
+    int dir = n % 4;
+    bit pol = n % 2;
+    int parity = (n / 2) % 2;
+    int phase = n % 3;
+    longint base;
+    int t;
+    int lowered [$];
+    int raised [$];
+
+    quiesce();
+    core_reset_pulse(3);
+    wait_core_ready();
+
+    // spawn at tick spawn_tick, past every tick used so far
+    base = ((sensor_us / 65536) + 2) * 65536 + 2 * spawn_tick;
+
+    // recipe arcs first, ages 1 to 7
+    for (int i = 0; i < 3; i++) begin
+      int k = (INNER_START[dir] + i) % 16;
+      ev(cx + INNER_X[k], cy + INNER_Y[k], pol, base - 2 * (7 - i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int k = (OUTER_START[dir] + i) % 20;
+      ev(cx + OUTER_X[k], cy + OUTER_Y[k], pol, base - 2 * (4 - i));
+    end
+
+    // sparse patch, every level, off both circles
+    for (int i = parity; i < 16; i += 2)
+      for (int j = phase; j < 16; j += 3) begin
+        int x = cx - 8 + i;
+        int y = cy - 8 + j;
+        int kind = (i / 2 + 3 * (j / 3) + n) % 7;
+        int variant = (i + j + n) % 2;
+        if (on_circle(i - 8, j - 8) || x < 0 || x > 127 || y < 0 || y > 255) continue;
+        case (kind)
+          0, 1, 2, 3: ev(x, y, pol, base - 2 * age_of_level(3 - kind, variant));
+          4: ev(x, y, !pol, base - 2 * pick(0, 50));
+          5: ev(x, y, pol, base + 2 * (variant ? 255 : pick(0, 254)));
+          default: ;
+        endcase
+      end
+
+    // own-word rows beyond a patch over the top or bottom edge
+    if (cy < 8)
+      for (int x = cx - 8; x < cx + 8; x++)
+        for (int y = cy + 8; y < 16; y++) ev(x, y, pol, base - 2 * (x % 3 + 9));
+    if (cy > 247)
+      for (int x = cx - 8; x < cx + 8; x++)
+        for (int y = 240; y < cy - 8; y++) ev(x, y, pol, base - 2 * (x % 3 + 9));
+
+    ev(cx, cy, pol, base);
+    sensor_us = base + 1;
+    quiesce(45);
+    t = model.find_track(cx, cy);
+    if (t < 0) begin
+      fail($sformatf("test setup: template episode %0d spawned no track", n));
+      return;
+    end
+
+    // weights to lower and to raise, recipe pixels included
+    for (int i = 0; i < 16; i++)
+      for (int j = 0; j < 16; j++) begin
+        bit lit = ((i - parity) % 2 == 0) && ((j - phase) % 3 == 0) && i >= parity && j >= phase;
+        bit outside = cx - 8 + i < 0 || cx - 8 + i > 127 || cy - 8 + j < 0 || cy - 8 + j > 255;
+        if (!lit && !outside && model.weight[t][i][j] == 0) continue;
+        if (model.weight[t][i][j] > 0) lowered.push_back(16 * i + j);
+        if (model.weight[t][i][j] < 3) raised.push_back(16 * i + j);
+      end
+
+    // a lowered weight paired with a raised one of the same value
+    while (lowered.size() > 0) begin
+      int a = lowered.pop_front();
+      int w = model.weight[t][a / 16][a % 16];
+      int partner = -1;
+      if (!model.valid[t]) break;
+      foreach (raised[k]) begin
+        int b = raised[k];
+        if (b != a && model.weight[t][b / 16][b % 16] == w &&
+            plan_probe(t, a / 16, a % 16, b / 16, b % 16, cx, cy)) begin
+          partner = k;
+          break;
+        end
+      end
+      if (partner >= 0) begin
+        raised.delete(partner);
+        run_probe(t, pol);
+        continue;
+      end
+      // else any other pixel of that weight, recipe pixels included
+      for (int b = 0; b < 256 && partner < 0; b++)
+        if (b != a && model.weight[t][b / 16][b % 16] == w && plan_probe(t, a / 16, a % 16, b / 16, b % 16, cx, cy))
+          partner = b;
+      if (partner >= 0) run_probe(t, pol);
+    end
+    foreach (raised[k]) begin
+      int a = raised[k];
+      if (!model.valid[t]) break;
+      if (plan_probe(t, a / 16, a % 16, a / 16, a % 16, cx, cy)) run_probe(t, pol);
+    end
+  endtask
+
+  task automatic test_templates();
+    // Spawn places and ticks spread the lit pixels over the banks, word rows and
+    // levels, with the spawn tick on both sides of each age limit.
+    int cxs [19] = '{5, 122, 40, 90, 16, 48, 116, 110, 112, 81, 13, 35, 32, 47, 24, 119, 70, 63, 69};
+    int cys [19] = '{100, 170, 5, 250, 18, 115, 111, 164, 210, 163, 59, 120, 163, 227, 199, 154, 70, 74, 144};
+    int ticks [19] = '{20000, 32000, 30, 20000, 80, 10, 20000, 20, 10, 20, 32000, 20000, 30, 30, 20000, 20000,
+                       5000, 5000, 20000};
+    ring_write(2, AGE3);
+    ring_write(3, AGE2);
+    ring_write(4, AGE1);
+    for (int n = 0; n < 19; n++) template_episode(n, cxs[n], cys[n], ticks[n]);
+    quiesce();
+    $display("lupus_tb: %0d template probes", probes_run);
+    if (probes_run < 300) fail("test setup: too few template probes");
+  endtask
+
   // RUN CONTROL
   longint watchdog_ns = 4_000_000;
 
@@ -1322,6 +1682,9 @@ module lupus_tb;
       "resets":   test_resets();
       "ring":     test_ring();
       "surface":  test_surface();
+      "corners":  test_corners();
+      "pairs":    test_pairs();
+      "templates": test_templates();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
