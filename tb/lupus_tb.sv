@@ -198,6 +198,11 @@ module lupus_tb;
   int     patch_stalls = 0;
   int     bubbles = 0;
 
+  // exact FIFO room checks while reports are held back
+  bit     strict_room = 0;
+  int     margin_low = 0;
+  int     margin_high = 0;
+
   always @(posedge clk) begin
     longint c;
     bit ev_taken, warp_taken, trk_taken;
@@ -241,6 +246,15 @@ module lupus_tb;
         if (model.warp_pending() && warp_ready) fail("warp_ready high while a warp waits for its commit");
         if (!model.warp_pending() && !warp_ready && !warp_ready_last && warp_idle_last)
           fail("warp_ready low two cycles running with no warp pending");
+        // With trk_ready held low the model's free count is exact, so the
+        // two-entry rule for events is checked without the usual margin.
+        if (strict_room && model.phase(c) == 0 && rule != 0) begin
+          if (ev_ready != (model.room_now >= 2))
+            fail($sformatf("ev_ready %0d with %0d entries free at the start of the previous cycle",
+                           ev_ready, model.room_now));
+          if (model.room_now == 1) margin_low++;
+          if (model.room_now == 2) margin_high++;
+        end
       end
       if (measure && model.phase(c) == 0 && first_accept >= 0) begin
         if (rule == 0 && ev_valid) patch_stalls++;
@@ -1026,6 +1040,104 @@ module lupus_tb;
     quiesce();
     if (model.live_tracks() != 4) fail("test setup: R3 respawn count differs");
     expire_tracks(2, 250);
+
+    fifo_margin();
+  endtask
+
+  // REPORT FIFO MARGIN
+  // A drop is pending while the FIFO is two entries short of full and an event
+  // may still enter. Reports are held back from a fresh core reset on, so the
+  // model's free count is exact and every entry is accounted for.
+  task automatic fifo_margin();
+    int track_a, track_b, track_c, filler;
+    int delta;
+    int prior;
+    int owed;
+    int reports;
+    int limit = 0;
+    longint accept;
+
+    core_reset_pulse();
+    wait_core_ready();
+    trk_mode = READY_HOLD;
+
+    // twelve spawn reports, then twelve drop reports
+    for (int i = 0; i < 12; i++) corner_recipe(12 + 20 * (i % 6), 40 + 30 * (i / 6), 1, 0);
+    drain_stream();
+    settle(60);
+    sensor_us += 2 * 5200;
+    ev(2, 250, 0, sensor_us);
+    sensor_us += 2;
+    drain_stream();
+    settle(60);
+    if (model.live_tracks() != 0 || model.fifo_count != 24)
+      fail($sformatf("test setup: margin fill holds %0d reports, %0d tracks", model.fifo_count, model.live_tracks()));
+
+    // B and C, two fillers and A: 29 reports
+    ring_write(5, 100);
+    corner_recipe(20, 120, 1, 0);
+    corner_recipe(50, 120, 1, 0);
+    corner_recipe(80, 120, 1, 0);
+    corner_recipe(110, 120, 1, 0);
+    corner_recipe(64, 180, 1, 0);
+    drain_stream();
+    settle(60);
+    track_b = model.find_track(20, 120);
+    track_c = model.find_track(50, 120);
+    filler = model.find_track(80, 120);
+    track_a = model.find_track(64, 180);
+    if (track_a < 0 || track_b < 0 || track_c < 0 || filler < 0 || model.fifo_count != 29)
+      fail($sformatf("test setup: margin tracks missing, %0d reports", model.fifo_count));
+
+    // A scores 31 events, one or two at a time at the margin
+    strict_room = 1;
+    push_track(64, 180, 1, 0, 1, 31);
+    drain_stream();
+    while (model.fifo_reserved != 0 && limit < 500) begin
+      settle(1);
+      limit++;
+    end
+    if (track_a >= 0 && model.count[track_a] != 31) fail("test setup: A does not hold 31 events");
+
+    // E1 goes past INACTIVE for B and C only
+    if (track_c >= 0 && filler >= 0) begin
+      delta = (model.last[track_c] + 104 - int'(sensor_us >> 1)) & TICK_MASK;
+      sensor_us += 2 * delta;
+      if (((int'(sensor_us >> 1) - model.last[filler]) & TICK_MASK) > 100)
+        fail("test setup: margin fillers would fall inactive");
+    end
+    prior = events_accepted;
+    ev(65, 180, 1, sensor_us);
+    while (events_accepted == prior) settle(1);
+    accept = last_accept;
+
+    // nothing offered until c + 5, then E2 and E3
+    goto_cycle(accept + 24);
+    ev(2, 250, 0, sensor_us);
+    ev(2, 248, 0, sensor_us);
+    goto_cycle(accept + 28);
+    if (last_accept != accept + 25) fail("E2 not accepted in the slot after the inactivity drops");
+    if (track_b >= 0 && track_c >= 0 && (model.valid[track_b] || model.valid[track_c] ||
+        !model.pending[track_b] || !model.pending[track_c]))
+      fail("test setup: B and C not dropped by E1");
+    if (track_a >= 0 && (!model.valid[track_a] || model.count[track_a] != 0))
+      fail("test setup: A did not move on E1");
+    drain_stream();
+    settle(80);
+    if (track_b >= 0 && !model.pending[track_b]) fail("test setup: B's drop report left at the margin");
+    if (margin_low == 0 || margin_high == 0)
+      fail($sformatf("test setup: margin seen %0d times at one entry, %0d at two", margin_low, margin_high));
+    strict_room = 0;
+
+    // release: every owed report exactly once
+    owed = model.owed();
+    reports = model.n_reports;
+    trk_mode = READY_ALWAYS;
+    quiesce();
+    if (model.n_reports - reports != owed)
+      fail($sformatf("%0d reports after the release, %0d owed", model.n_reports - reports, owed));
+    ring_write(5, 5000);
+    expire_tracks(2, 250);
   endtask
 
   // RESETS
@@ -1426,6 +1538,58 @@ module lupus_tb;
       expire_tracks(125, 250);
     end
     if (full_lattices < 12) fail($sformatf("test setup: only %0d full lattices", full_lattices));
+
+    // pair 4 and 5 on a clean surface, along each axis and in both age orders
+    core_reset_pulse();
+    wait_core_ready();
+    for (int axis = 0; axis < 2; axis++) begin
+      close_pair(axis, 0);
+      close_pair(axis, 1);
+    end
+  endtask
+
+  // Tracks 4 and 5 are 17 apart and track 5 is the later of the two in the shadow
+  // sweep. The identity warp leaves track 5's shadow at the old spacing, so the
+  // pair is closed only by track 5's own proximity pass.
+  task automatic close_pair(bit by_column, bit five_older);
+    int x4 = 40;
+    int y4 = 60;
+    int x5 = by_column ? x4 : x4 + 17;
+    int y5 = by_column ? y4 + 17 : y4;
+    int younger = five_older ? 4 : 5;
+
+    for (int i = 0; i < 4; i++) spawn_track(20 + 28 * i, 200, 1, 0);
+    spawn_track(x4, y4, 1, 0);
+    spawn_track(x5, y5, 1, 0);
+
+    // expire track 4 alone and spawn it again as the younger one
+    if (five_older) begin
+      sensor_us += 2 * 3000;
+      for (int i = 0; i < 4; i++) begin
+        ev(20 + 28 * i, 200, 1, sensor_us);
+        sensor_us += 2;
+      end
+      ev(x5, y5, 1, sensor_us);
+      sensor_us += 2 * 2300;
+      ev(125, 2, 0, sensor_us);
+      sensor_us += 2;
+      quiesce(45);
+      spawn_track(x4, y4, 1, 0);
+    end
+    if (model.find_track(x4, y4) != 4 || model.find_track(x5, y5) != 5 || model.live_tracks() != 6 ||
+        (model.birth[5] < model.birth[4]) != five_older)
+      fail($sformatf("test setup: pair 4/5 not placed (axis %0d, order %0d)", by_column, five_older));
+
+    send_warp(warp_word(ONE, 0, 0, ONE, 0, 0));
+    wait_warp_commit();
+    if (by_column) send_warp(warp_word(ONE, 0, 0, ONE * 16 / 17, 0, 16 * y4 / 17));
+    else send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * x4 / 17, 0));
+    wait_warp_commit();
+    quiesce();
+    if (model.valid[younger] || !model.valid[9 - younger] || model.live_tracks() != 5 ||
+        model.round_distance(4, 5) != 16)
+      fail($sformatf("test setup: pair 4/5 not closed to 16 (axis %0d, order %0d)", by_column, five_older));
+    expire_tracks(125, 250);
   endtask
 
   // TEMPLATES
