@@ -1,5 +1,5 @@
 # PHYSICAL FLOW
-# Make include for the flow from the netlist to detailed placement. The Makefile sets BUILD,
+# Make include for the flow from the netlist to the final database and GDS. The Makefile sets BUILD,
 # STAMP_DIR and SYNTH_NETLIST. Each stage opens the previous stage's database and writes its
 # own; a stage runs again when the content of its script, of its own inputs or of any earlier
 # stage's inputs changes.
@@ -10,7 +10,8 @@ PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
-export PNR_DIR PNR_NETLIST PNR_SDC PLATFORM_DIR
+PNR_HOOK_DIR ?= tools/hooks
+export PNR_DIR PNR_NETLIST PNR_SDC PLATFORM_DIR PNR_HOOK_DIR
 
 PNR_COMMON := flow/setup.tcl flow/scan_cells.tcl tools/pnr.mk
 
@@ -26,7 +27,7 @@ $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/pnr_$(1).hash $(if $(3),$(PNR_DIR)/$(3).odb) $
 	@mkdir -p $(PNR_DIR)
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit $(2) > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { rm -f $$@ $(PNR_DIR)/$(1).def; tail -20 $(PNR_DIR)/$(1).log; exit 1; }
-	@grep -h '^[A-Z]* ' $(PNR_DIR)/$(1).log | grep -E '^(FLOORPLAN|SCAN|PINS|POWER|SLICES|PLACE) ' || true
+	@grep -h '^[A-Z]* ' $(PNR_DIR)/$(1).log | grep -E '^(FLOORPLAN|SCAN|PINS|POWER|SLICES|PLACE|CTS|ROUTE|ECO|FINAL) ' || true
 
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb ;
 endef
@@ -40,14 +41,41 @@ $(eval $(call pnr_stage,6_place,flow/place.tcl,5_slices,flow/scan_stitch.tcl $(P
 
 PLACED_DEF := $(PNR_DIR)/6_place.def
 
+# Stages from the clock tree on time the SS and FF corners, and source the
+# router's own options from hooks.
+PNR_LATE := flow/corners.tcl $(PNR_SDC) $(wildcard constraints/*.sdc)
+$(eval $(call pnr_stage,7_cts,flow/cts.tcl,6_place,$(PNR_LATE) tools/hooks/cts_options.tcl))
+$(eval $(call pnr_stage,8_route,flow/route.tcl,7_cts,$(PNR_LATE)))
+$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE)))
+$(eval $(call pnr_stage,final,flow/final.tcl,9_eco,$(PNR_LATE)))
+
+FINAL_DEF := $(PNR_DIR)/final.def
+$(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+# The GDS merge runs in KLayout's Python module, from the final DEF.
+PNR_PYTHON ?= python3
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	$(PNR_PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --platform $(PLATFORM_DIR) --top lupus_eft \
+	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -1 $(PNR_DIR)/gds.log
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/picture.tcl \
+	  > $(PNR_DIR)/picture_final.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/picture_final.log; exit 1; }
+
 # The router draws no pictures.
 $(PNR_DIR)/6_place.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
-.PHONY: floorplan picture check-floorplan-bad
+.PHONY: floorplan picture cts route eco final gds check-floorplan-bad
 floorplan: $(PNR_DIR)/4_power.odb
-picture: $(PNR_DIR)/6_place.png
+picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.png
+cts: $(PNR_DIR)/7_cts.odb
+route: $(PNR_DIR)/8_route.odb
+eco: $(PNR_DIR)/9_eco.odb
+final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.v
+gds: $(PNR_DIR)/final.gds
 
 # The check holds the placed design to the floorplan; the second command shows that it
 # fails on a bank turned by 90 degrees.
