@@ -13,7 +13,7 @@ PLACED_NETLIST ?= $(BUILD)/pnr/6_place.v
 FINAL_DEF ?= $(BUILD)/pnr/final.def
 FLOORPLAN_CHECK ?=
 
-.PHONY: all synth place eq early check-floorplan bench model signoff test FORCE
+.PHONY: all synth place eq early check-floorplan bench model signoff test checks checks-bad FORCE
 all: synth
 
 include tools/synth.mk
@@ -24,6 +24,7 @@ EQ_NETLIST := $(PLACED_NETLIST)
 EQ_SCAN := 1
 include tools/eq.mk
 include $(filter-out tools/synth.mk tools/pnr.mk tools/eq.mk,$(wildcard tools/*.mk))
+include checks/checks.mk
 
 # PLACEMENT
 place: $(PLACED_DEF)
@@ -48,26 +49,53 @@ check-floorplan: $(PLACED_DEF)
 	@if [ -z "$(FLOORPLAN_CHECK)" ]; then echo "check-floorplan: the physical flow gives no FLOORPLAN_CHECK"; exit 1; fi
 	$(FLOORPLAN_CHECK)
 
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF come from a session of its own, from SDC copies without the
+# set_driving_cell lines, which would count the port driver into every arc of the model.
+VIEW_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.v $(VIEW_DIR)/lupus_eft_func.sdc \
+  $(VIEW_DIR)/lupus_eft_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lupus_eft_$(corner).lib \
+  $(VIEW_DIR)/lupus_eft_$(corner).spef)
+
+views: $(VIEW_DIR)/lupus_eft.lef
+
+$(VIEW_DIR)/lupus_eft.lef: $(BUILD)/pnr/final.odb $(BUILD)/pnr/final.v flow/views.tcl flow/corners.tcl \
+    $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEW_DIR)/sdc
+	for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/sdc/$$(basename $$sdc); done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
+	    > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	VIEW_MODE=shift VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
+	  > $(VIEW_DIR)/views_shift.log 2>&1 || { tail -20 $(VIEW_DIR)/views_shift.log; exit 1; }
+	cp $(BUILD)/pnr/final.v $(VIEW_DIR)/lupus_eft.v
+	@for file in $(VIEW_FILES); do [ -s $$file ] || { echo "views: $$file missing"; exit 1; }; done
+
 # TESTBENCH
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # PROTOCOL MODELS
 model:
-	@if [ -f model/Makefile ]; then $(MAKE) -C model; \
-	  elif [ -x model/run ]; then model/run; \
-	  else echo "model: no model/Makefile or model/run"; exit 1; fi
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model
 
 # SIGN-OFF
-signoff: $(FINAL_DEF)
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff-full
+# The whole run, then the own checks, whose failures are the next work as well.
+signoff: $(FINAL_DEF) $(BUILD)/pnr/final.gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff-full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
 TEST_STEPS ?= ci-bench place eq early check-floorplan
 
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 test:
 	@passed=0; failed=0; \

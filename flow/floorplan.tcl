@@ -69,7 +69,18 @@ set bank_height 84.0
 set spare_rows [expr {$core_rows - int(ceil($bank_height / $row_height))}]
 set south_rows [expr {int(round($spare_rows * 26.0 / 40.0))}]
 set south_band [expr {$south_rows * $row_height}]
-set bank_y [expr {$core_y0 + $south_band}]
+
+# The SRAMs' M4 pins lie on the M4 track grid (0.012 + n 0.048 um) only if
+# the macro's bottom edge is a multiple of 0.048 um from the core's, which
+# with the rows of 0.27 um leaves a macro grid of 2.16 um (eight rows).
+set macro_y_grid 2.16
+proc macro_y {y rounding} {
+  set steps [expr {($y - $::core_y0) / $::macro_y_grid}]
+  set steps [expr {$rounding eq "up" ? ceil($steps - 1e-6) : round($steps)}]
+  return [expr {$::core_y0 + $steps * $::macro_y_grid}]
+}
+set bank_y [macro_y [expr {$core_y0 + $south_band}] up]
+set south_band [expr {$bank_y - $core_y0}]
 set north_band [expr {$core_y1 - $bank_y - $bank_height}]
 
 # Macro x positions go up to the next site so that rows keep whole sites.
@@ -83,16 +94,20 @@ proc site_down {x} {
 }
 
 # Pairs face their pin edges into a 20 um channel. The two pairs on a side
-# abut at their pin-less edges, and bank 7 stands at the east core edge.
+# meet at their pin-less edges, and bank 7 stands at the east core edge.
+# The SRAMs' width is no whole number of sites, so two banks that meet keep
+# at least 0.08 um apart: wide M4 needs 0.072 um, and the 14 nm left by
+# rounding to the site broke the spacing between their obstructions.
+set macro_gap 0.08
 set channel 20.0
 set west_strip 16.2
 set bank_x(0) [site_up [expr {$core_x0 + $west_strip}]]
 set bank_x(1) [site_up [expr {$bank_x(0) + $bank_width + $channel}]]
-set bank_x(2) [site_up [expr {$bank_x(1) + $bank_width}]]
+set bank_x(2) [site_up [expr {$bank_x(1) + $bank_width + $macro_gap}]]
 set bank_x(3) [site_up [expr {$bank_x(2) + $bank_width + $channel}]]
 set bank_x(7) [site_down [expr {$core_x1 - $bank_width}]]
 set bank_x(6) [site_down [expr {$bank_x(7) - $channel - $bank_width}]]
-set bank_x(5) [site_down [expr {$bank_x(6) - $bank_width}]]
+set bank_x(5) [site_down [expr {$bank_x(6) - $bank_width - $macro_gap}]]
 set bank_x(4) [site_down [expr {$bank_x(5) - $channel - $bank_width}]]
 set hub_x0 [expr {$bank_x(3) + $bank_width}]
 set hub_x1 $bank_x(4)
@@ -112,7 +127,7 @@ set template [template_macro]
 set template_width 33.25
 set template_height 46.8
 set template_x [site_down [expr {($hub_x0 + $hub_x1 - $template_width) / 2.0}]]
-set template_y [expr {$bank_y + round((($bank_height - $template_height) / 2.0) / $row_height) * $row_height}]
+set template_y [macro_y [expr {$bank_y + ($bank_height - $template_height) / 2.0}] nearest]
 place_macro -macro_name [$template getName] -location [list $template_x $template_y] \
   -orientation MY -exact
 $template setPlacementStatus FIRM

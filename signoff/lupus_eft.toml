@@ -75,7 +75,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-stage synchronizer in lupus_reset_sync"
+reason = "rst_n is sampled by the two-stage synchronizer in lupus_reset_sync, which asserts and releases the core reset on clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -108,3 +108,8 @@ reason = "the core holds the status words between handshakes, and the ring copie
 what = "unread_input"
 names = ["ev_data[44]", "ev_data[45]", "ev_data[46]", "ev_data[47]", "ev_data[48]", "ev_data[49]", "ev_data[50]", "ev_data[51]", "ev_data[52]", "ev_data[53]", "ev_data[54]", "ev_data[55]", "ev_data[56]", "ev_data[57]", "ev_data[58]", "ev_data[59]", "ev_data[60]", "ev_data[61]", "ev_data[62]", "ev_data[63]"]
 reason = "the event format leaves bits 63 to 44 unused, so the ingress register does not keep them"
+
+[[allow]]
+what = "unread_input"
+names = ["ev_data[20]", "ev_data[36]", "ev_data[37]", "ev_data[38]", "ev_data[39]", "ev_data[40]", "ev_data[41]", "ev_data[42]", "ev_data[43]"]
+reason = "the tick is time[15:1] of the event, so the ingress register keeps neither time[0] (ev_data[20]) nor time[23:16] (ev_data[43:36])"
