@@ -7,8 +7,9 @@ case. Every finding is fixed in the design as "Lupus-EFT interface" and "Lupus-E
 plan" now state it. A second review worked the cases S1 to S4 through the design,
 and the design as specified handles each of them.
 
-Testbench runs are selected by ``+test=NAME``. None of the runs in the tables has
-been made yet, so every one of them is not yet run.
+Testbench runs are selected by ``+test=NAME``. Every run named below passes in the
+sign-off bench check (run signoff-verify), and the layout runs have their records in
+runs/.
 
 Architecture review
 -------------------
@@ -33,7 +34,7 @@ Architecture review
        ticks ahead of the event's tick is newer, an equal one is kept, and every
        other one is older by its age. The merge, the corner test and the weights
        share this one order.
-     - ``ticks``
+     - ``resets`` (a late sensor time after reset, a pixel hit again 40 ms later) and ``surface`` (stored ticks 1, R and R+1 ahead, circles of stale and fresh pixels)
    * - R2
      - A ring reset alone returned the configuration toggle to 0, so the core loaded
        the defaults and, with origin 0, dropped every event of its region. A core
@@ -42,7 +43,7 @@ Architecture review
      - The core pulls its copy by a request and acknowledge handshake after its own
        reset and on every edge of the synchronized write flag. The synchronized ring
        reset re-arms the edge detector without a load.
-     - ``ring_resets``
+     - ``resets``: each reset alone in mid-traffic after one and two ring writes, and a ring write during a core reset
    * - R3
      - With ``trk_ready`` held low and the FIFO full, a warp moves a track from
        x = 127.5 to 128.0, out of the region, or drops 16 tracks at once, and the
@@ -51,7 +52,7 @@ Architecture review
      - A drop sets a report-pending bit on its entry. The report is pushed when the
        FIFO has room, and the entry stays taken until then. Each event reserves one
        entry at acceptance for its spawn or move report.
-     - ``backpressure``
+     - ``warps``: a warp that drops every track under held ``trk_ready``, and the FIFO margin case
    * - R4
      - A track moves to 41 in the cycle before a warp of +2 pixels commits. The
        commit writes 42 (move lost) or keeps 41 (warp lost) where 43 is right, and a
@@ -60,7 +61,7 @@ Architecture review
      - The table changes only in fixed phases of a slot. A warp commits in phase 4 of
        the first slot at or after ``w + 32`` with no spawn or move write, and a later
        move adds its shift to the warped position.
-     - ``warp_order``
+     - ``warps``: a move and a spawn in each cycle of the slot before the commit
    * - R5
      - The requirements drop a track that moves within 16 pixels of an older one.
        When the older track moves next to a younger one, a literal reading keeps
@@ -68,7 +69,7 @@ Architecture review
      - medium
      - After a move or a warp the younger of every pair within 16 is dropped, stated
        as a reading of the requirements.
-     - ``separation``
+     - ``tracks`` (an older track moving within 16 of a younger one) and ``warps`` and ``pairs`` (warps that close tracks)
    * - R6
      - The rate counted from reset gives 197.4 Mev/s over 20,000 cycles without a
        spawn, because the sweep and the synchronizer count, and the peak is exactly
@@ -88,8 +89,8 @@ Architecture review
      - Channels are 20 um wide. Only the read-data register with its row select, the
        merge, the write-data register and the address logic stand in them. The
        window slices and the quantizers stand in the south band.
-     - Channel density and congestion of the first placement, with global-route
-       overflow, in its run record in runs/ (not yet run)
+     - Run place-first: channel cell density 49 to 55%, vertical tracks 49 to 54%
+       used, no global-route overflow; route-third routed with 0 markers
    * - R8
      - A 50 ps SRAM clock offset of buffers at SS is about 28 ps at FF. With
        ``SDFH`` clock-to-QN at about 43 ps, the SRAM's 50 ps hold and 8 ps
@@ -97,16 +98,16 @@ Architecture review
      - medium
      - The SRAM clock branch is at least 45 ps early at FF (about 80 ps at SS), and
        every SRAM input has room for two hold cells in the channel.
-     - FF hold at the SRAM input pins after the clock tree, with the count of hold
-       cells there (not yet run)
+     - Own check sram_clock on route-third: SRAM lead 58.7 to 60.8 ps at FF, worst
+       SRAM input hold +24.5 ps, 370 hold cells on SRAM inputs, at most 3 on one
    * - R9
      - The 49,500 synthesized cells grow by scan-shift hold buffers (about 3,200),
        the clock tree, port buffers and repair to about 57,000 placed at 16 tracks.
      - medium
      - The target counts placed cells. ``N_TRACKS`` is set within 12 to 20 from the
        first synthesis count, and the planned size is corrected if it is still off.
-     - First synthesis and placement counts with the ``N_TRACKS`` decision, in the
-       run record in runs/ (not yet run)
+     - Runs synth-first and place-first: 81,538 cells at 12 tracks, 92,674 placed,
+       ``N_TRACKS`` 12, planned size corrected to about 100,000 placed cells
    * - R10
      - With a synchronous reset on the ready flip-flop, an event was accepted in the
        cycle in which ``rst_n`` fell and was lost inside logic in reset. A ring frame
@@ -140,7 +141,7 @@ Second review
        commit falls only in phase 4 of a slot without a spawn or move write, so it
        never falls between a check and its write. A move written after a commit adds
        its shift to the warped position.
-     - ``warp_order``
+     - ``warps``
    * - S2
      - One move can change three tracks, where the warp commit relied on one change
        a slot. A (oldest) is at (50,50), B at (67,50) and C at (50,67). A moves by
@@ -150,7 +151,7 @@ Second review
      - The warp unit keeps a close matrix for every pair of tracks and masks it with
        the valid bits at the start of the commit cycle. D survives and C stays
        dropped. The number of drops in a slot is not limited.
-     - ``separation``
+     - ``tracks``
    * - S3
      - An asynchronous reset assertion changes ``ev_ready`` and ``warp_ready`` too
        close to the sender's clock edge (``rst_n`` falls 200 ps before an edge).
@@ -166,4 +167,4 @@ Second review
      - medium
      - A stored pixel with an equal tick is kept. Only an empty or older pixel is
        replaced.
-     - ``ticks``
+     - ``surface``
