@@ -106,3 +106,8 @@ min = 200
 [[goal]]
 figure = "macro_area_um2"
 min = 23900
+
+# Outline at RTL freeze: 535.68 x 133.92 um, the 4:1 die that 53% starting utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 71740
