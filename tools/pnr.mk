@@ -16,14 +16,17 @@ export PNR_DIR PNR_NETLIST PNR_SDC PLATFORM_DIR PNR_HOOK_DIR
 PNR_COMMON := flow/setup.tcl flow/scan_cells.tcl tools/pnr.mk
 
 # stage, script, previous stage, further inputs
+# The database depends on the stage's hash alone, and on the previous database only for its
+# order, so a file written again with the same content (a netlist, a checkout's scripts)
+# leaves the stage as it is.
 define pnr_stage
-$(STAMP_DIR)/pnr_$(1).hash: $(if $(3),$(STAMP_DIR)/pnr_$(3).hash) FORCE
+$(STAMP_DIR)/pnr_$(1).hash: $(if $(3),$(STAMP_DIR)/pnr_$(3).hash) $(4) FORCE
 	@mkdir -p $$(@D)
 	@(echo "$(PNR_THREADS) $(PLATFORM_DIR)"; $(if $(3),cat $(STAMP_DIR)/pnr_$(3).hash;) \
 	  sha256sum $(2) $(PNR_COMMON) $(4)) | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 
-$(PNR_DIR)/$(1).odb: $(STAMP_DIR)/pnr_$(1).hash $(if $(3),$(PNR_DIR)/$(3).odb) $(4)
+$(PNR_DIR)/$(1).odb: $(STAMP_DIR)/pnr_$(1).hash | $(if $(3),$(PNR_DIR)/$(3).odb)
 	@mkdir -p $(PNR_DIR)
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit $(2) > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { rm -f $$@ $(PNR_DIR)/$(1).def; tail -20 $(PNR_DIR)/$(1).log; exit 1; }
@@ -54,7 +57,11 @@ $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
 
 # The GDS merge runs in KLayout's Python module, from the final DEF.
 PNR_PYTHON ?= python3
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+$(STAMP_DIR)/gds.hash: $(STAMP_DIR)/pnr_final.hash FORCE
+	@(cat $<; sha256sum flow/gds.py) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(PNR_DIR)/final.gds: $(STAMP_DIR)/gds.hash | $(PNR_DIR)/final.odb
 	$(PNR_PYTHON) flow/gds.py --def $(PNR_DIR)/final.def --platform $(PLATFORM_DIR) --top lupus_eft \
 	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -1 $(PNR_DIR)/gds.log
