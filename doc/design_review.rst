@@ -86,9 +86,11 @@ Architecture review
        full before repair. The 512 merge bits climbing 40 um and about 290 window and
        patch bits met about 500 free vertical tracks.
      - high
-     - Channels are 20 um wide. Only the read-data register with its row select, the
-       merge, the write-data register and the address logic stand in them. The
-       window slices and the quantizers stand in the south band.
+     - Channels are 24 um wide (20 um until the first routes showed the channels'
+       logic spilling under the banks). Only the read-data register with its row
+       select, the merge, the write-data register and the address logic stand in
+       them. The window slices and the quantizers stand in the south band under the
+       channel's mouth.
      - Run place-first: channel cell density 49 to 55%, vertical tracks 49 to 54%
        used, no global-route overflow; route-third routed with 0 markers
    * - R8

@@ -171,7 +171,7 @@ Floorplan
 
 The die is 4:1. The surface banks stand upright in one row across the middle, four
 west and four east of the hub, in mirrored pairs (the west bank of a pair in MY, the
-east one in R0), so each pair faces its pins into a common channel of 20 um. The
+east one in R0), so each pair faces its pins into a common channel of 24 um. The
 backs of neighbouring pairs face each other. The hub holds the template SRAM, the
 corner detector, the track side and the report FIFO. The ring logic and the reset
 synchronizers sit at the west end of the bands.
@@ -197,7 +197,7 @@ read-data registers, the row select, the merge, the write-data registers and the
 address registers, in bit-ordered slices of two flip-flops a row beside their pins.
 Only the nine-row slice (144 bits) of a bank leaves the channel. It goes down to the
 south band, where the window slice registers and the quantizers stand under the
-bank, and from there to the hub.
+channel's mouth, and from there to the hub.
 
 Pins and layers:
 
@@ -247,15 +247,22 @@ slices on each side of the hub, 576 wires, on M4 and M6 with 36.5 tracks per um.
 below 20 um, and the rest leaves room for its cells and for local routing on M4. It
 is about 25 um at the estimate and 21 um at the low end of the table. The north band
 carries about 150 address, control and clock wires and the ingress registers, and
-13 to 14 um is ample. In width, the four pairs take 4 x (2 x 33.25 + 20) = 346 um,
-so the hub is about 155 um wide at the estimate.
+13 to 14 um is ample. In width, the four pairs take 4 x (2 x 33.25 + 24) = 362 um,
+and the west strip, which holds only the first cells behind the west pins, takes
+8 um. The hub is about 160 um wide.
 
-The channel of 20 um has 555 M3, 416 M5 and 312 M7 tracks (pitches 36, 48 and 64 nm),
-1,283 in all. The 512 merge bits of a pair climb about 40 um from ``rd_out`` to
-``wd_in``, and about 290 slice bits go down, so about 800 tracks (62%) are used. M5
-and M7 over the banks are the reserve. The channel cells come to about 710 um² a pair
-(1,024 ``SDFHx1``, 512 merge cells, about 1,400 row-select cells and 1,064 hold-cell
-sites), 42% of the 1,680 um² channel.
+The channel was first planned at 20 um, with 555 M3, 416 M5 and 312 M7 tracks
+(pitches 36, 48 and 64 nm), 1,283 in all. The 512 merge bits of a pair climb about
+40 um from ``rd_out`` to ``wd_in``, and about 290 slice bits go down, so about 800
+tracks (62%) are used, with M5 and M7 over the banks as the reserve. The first
+routes used that reserve more than we planned: the placer moved part of the
+channel's logic into the south band under the banks, and its wires climbed back
+over the pin edges, where only M5 to M7 are free. Those were the fullest gcells of
+the global route. At 24 um the channel has 1,540 tracks (52% used) and 2,020 um²
+of rows, and its cells (about 710 um² a pair: 1,024 ``SDFHx1``, 512 merge cells,
+about 1,400 row-select cells and 1,064 hold-cell sites) fill 35% of them. The window
+slices stand in the south band under the channel's mouth, so their bits drop
+straight down the channel.
 
 The farthest bank is about 280 um from the hub by Manhattan distance, about 180 ps
 buffered at SS, which is one registered hop.

@@ -93,14 +93,18 @@ proc site_down {x} {
   return [expr {$::core_x0 + $sites * $::site_width}]
 }
 
-# Pairs face their pin edges into a 20 um channel. The two pairs on a side
+# Pairs face their pin edges into a 24 um channel. The two pairs on a side
 # meet at their pin-less edges, and bank 7 stands at the east core edge.
+# At 20 um the channels' logic spilled into the south band under the banks,
+# and its wires climbed back over the banks' pin edges, the fullest gcells of
+# the global route. The west strip holds only the pins' first cells, so the
+# four extra microns of each channel come from it and from the hub.
 # The SRAMs' width is no whole number of sites, so two banks that meet keep
 # at least 0.08 um apart: wide M4 needs 0.072 um, and the 14 nm left by
 # rounding to the site broke the spacing between their obstructions.
 set macro_gap 0.08
-set channel 20.0
-set west_strip 16.2
+set channel 24.0
+set west_strip 8.1
 set bank_x(0) [site_up [expr {$core_x0 + $west_strip}]]
 set bank_x(1) [site_up [expr {$bank_x(0) + $bank_width + $channel}]]
 set bank_x(2) [site_up [expr {$bank_x(1) + $bank_width + $macro_gap}]]

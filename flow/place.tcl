@@ -86,6 +86,7 @@ puts [format "PLACE cells %d (SLVT %.1f %%), taps %d, standard cell area %.1f um
 # box, by direction, and the overflowing cells of the route grid in it.
 global_route -allow_congestion -congestion_iterations 30 -verbose \
   -congestion_report_file $reports/place_congestion.rpt
+write_guides $pnr_dir/6_place.guide
 
 proc box_density {x0 y0 x1 y1} {
   set cells 0.0

@@ -239,14 +239,18 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set write [registers [own_name write_data $prefix]]
   set write_offset [bank_slice write_data $write $sram {wd_in[%d]} in]
 
-  # Column slice in the south band, under the bank and against its channel.
+  # Column slice in the south band, from the middle of the channel's mouth
+  # towards the bank, so the slice bits drop straight down the channel.
   set column [registers [own_name window_column $prefix]]
   set box [$sram getBBox]
   set top_line [row_at [expr {[$box yMin] - $halo - 2 * $row_height}]]
+  set partner [[bank_macro [expr {$bank ^ 1}]] getBBox]
   if {[$sram getOrient] eq "MY"} {
-    register_array window_column $column [$box xMax] $top_line -1 16 -2
+    set mouth [expr {([$box xMax] + [$partner xMin]) / 2}]
+    register_array window_column $column $mouth $top_line -1 16 -2
   } else {
-    register_array window_column $column [$box xMin] $top_line 1 16 -2
+    set mouth [expr {([$partner xMax] + [$box xMin]) / 2}]
+    register_array window_column $column $mouth $top_line 1 16 -2
   }
   dict set counts "bank $bank" [list [llength $read] [llength $write] [llength $column] \
     [expr {max($read_offset, $write_offset)}]]
