@@ -69,6 +69,9 @@ foreach net [$block getNets] {
 # Limits first, then setup at SS and hold at both corners, on the extracted
 # wires. Unchanged cells are locked so that only new and resized cells move
 # in legalization.
+# The fill of the route stage leaves no free site, so it comes out for the
+# repair and goes back once the new cells stand.
+remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
@@ -87,6 +90,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+filler_placement [fill_cells]
 check_placement -verbose
 
 # TOUCHED NETS

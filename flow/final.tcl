@@ -7,21 +7,15 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $pnr_dir/reports
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires. Each gap takes the fillers of its neighbours' threshold
-# voltage, so all three flavours are offered.
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
+# The route placed the fill; this takes whatever gap the ECO left.
+filler_placement [fill_cells]
 check_placement -verbose
 check_supplies FINAL
 
 # FINAL DATABASE
 write_db $pnr_dir/final.odb
 write_def $pnr_dir/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $pnr_dir/final.v
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $pnr_dir/final.v
 
 # FIGURES
 set counts {cells 0 taps 0 fill 0}
@@ -36,7 +30,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match TAPCELL* $name]} {
     dict incr counts taps
     set cell_area [expr {$cell_area + $area}]
-  } elseif {[string match FILLER* $name]} {
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
     dict incr counts fill
   } else {
     dict incr counts cells
@@ -49,8 +43,8 @@ puts [format "FINAL cells %d, taps %d, fillers %d, cell area %.1f um2, utilizati
   [dict get $counts cells] [dict get $counts taps] [dict get $counts fill] $cell_area \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-set markers [detailed_route -check_only -output_drc $reports/final_drc.rpt]
-puts "FINAL router markers: $markers"
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+puts "FINAL router markers: [count_markers $reports/final_drc.rpt]"
 
 # TIMING
 read_timing_setup

@@ -51,6 +51,7 @@ repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -skip_pin_swap
 detailed_placement
 global_route -end_incremental
+write_guides $pnr_dir/8_route.guide
 check_placement -verbose
 check_supplies ROUTE
 
@@ -67,10 +68,17 @@ if {$antenna_nets > 0} {
   check_placement
 }
 
+# FILL
+# Decaps have first-metal shapes of their own, so they go in before the
+# detailed route, which then keeps its wires clear of them.
+filler_placement [fill_cells]
+check_placement
+check_supplies ROUTE
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set markers [detailed_route -check_only -output_drc $reports/route_drc_check.rpt]
-puts "ROUTE detailed route markers: $markers"
+detailed_route -check_only -output_drc $reports/route_drc_check.rpt
+puts "ROUTE detailed route markers: [count_markers $reports/route_drc_check.rpt]"
 check_supplies ROUTE
 write_stage 8_route
 

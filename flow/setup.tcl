@@ -102,6 +102,28 @@ proc bank_prefix {sram} {
   return $prefix
 }
 
+# FILL
+# Widest first, so wide decaps take most of each gap and the fill count stays
+# low. Each gap takes the cells of its neighbours' threshold voltage, so all
+# three flavours are offered.
+proc fill_cells {} {
+  set cells {}
+  foreach vt {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${size}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
+# Violations in a report of the router's check.
+proc count_markers {report} {
+  set stream [open $report]
+  set count [regexp -all {violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
 # Every supply pin on a net: new cells join by global_connect.
 proc check_supplies {stage} {
   global_connect
