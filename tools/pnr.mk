@@ -75,9 +75,23 @@ $(PNR_DIR)/6_place.png: $(PNR_DIR)/6_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { rm -f $@; tail -20 $(PNR_DIR)/picture.log; exit 1; }
 
+# The global route's use of each gcell, from the guides of placement and of the route stage.
+$(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --guide $(PNR_DIR)/$*.guide --def $(PNR_DIR)/$*.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --png $@ > $(PNR_DIR)/$*_congestion.txt || { rm -f $@; exit 1; }
+	@cat $(PNR_DIR)/$*_congestion.txt
+
+# The placement with its cells coloured by floorplan region and the slice registers apart.
+$(PNR_DIR)/6_place_units.png: $(PNR_DIR)/6_place.odb flow/placement_map.py
+	python3 flow/placement_map.py --def $(PNR_DIR)/6_place.def --slices $(PNR_DIR)/slices.csv \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --png $@ || { rm -f $@; exit 1; }
+
 .PHONY: floorplan picture cts route eco final gds check-floorplan-bad
 floorplan: $(PNR_DIR)/4_power.odb
-picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.png
+picture: $(PNR_DIR)/6_place.png $(PNR_DIR)/final.png $(PNR_DIR)/6_place_units.png \
+  $(PNR_DIR)/6_place_congestion.png $(PNR_DIR)/8_route_congestion.png
 cts: $(PNR_DIR)/7_cts.odb
 route: $(PNR_DIR)/8_route.odb
 eco: $(PNR_DIR)/9_eco.odb
