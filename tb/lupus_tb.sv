@@ -183,6 +183,7 @@ module lupus_tb;
   longint reset_seen = 0;
   longint release_seen = -1;
   int     warps_accepted = 0;
+  longint last_warp = -1;
   bit     warp_early = 0;
   longint warp_early_cycle;
   bit [89:0] warp_early_data;
@@ -222,7 +223,10 @@ module lupus_tb;
       events_accepted++;
       last_accept = c;
     end
-    if (warp_taken) warps_accepted++;
+    if (warp_taken) begin
+      warps_accepted++;
+      last_warp = c;
+    end
 
     case (core_state)
       CORE_RUN: begin
@@ -1546,23 +1550,25 @@ module lupus_tb;
       close_pair(axis, 0);
       close_pair(axis, 1);
     end
+
+    // pair 4 and 5 closed by a move between the sweep and the commit
+    for (int axis = 0; axis < 2; axis++) late_pair(axis, axis);
   endtask
 
-  // Tracks 4 and 5 are 17 apart and track 5 is the later of the two in the shadow
-  // sweep. The identity warp leaves track 5's shadow at the old spacing, so the
-  // pair is closed only by track 5's own proximity pass.
-  task automatic close_pair(bit by_column, bit five_older);
-    int x4 = 40;
-    int y4 = 60;
-    int x5 = by_column ? x4 : x4 + 17;
-    int y5 = by_column ? y4 + 17 : y4;
-    int younger = five_older ? 4 : 5;
+  localparam int PAIR_X = 40, PAIR_Y = 60;
+
+  // Four fillers take indices 0 to 3, so the pair lands on 4 and 5. With
+  // five_older, track 4 expires alone and is spawned again as the younger one.
+  task automatic place_pair(int spacing, bit by_column, bit five_older);
+    int x4 = PAIR_X;
+    int y4 = PAIR_Y;
+    int x5 = by_column ? x4 : x4 + spacing;
+    int y5 = by_column ? y4 + spacing : y4;
 
     for (int i = 0; i < 4; i++) spawn_track(20 + 28 * i, 200, 1, 0);
     spawn_track(x4, y4, 1, 0);
     spawn_track(x5, y5, 1, 0);
 
-    // expire track 4 alone and spawn it again as the younger one
     if (five_older) begin
       sensor_us += 2 * 3000;
       for (int i = 0; i < 4; i++) begin
@@ -1578,18 +1584,65 @@ module lupus_tb;
     end
     if (model.find_track(x4, y4) != 4 || model.find_track(x5, y5) != 5 || model.live_tracks() != 6 ||
         (model.birth[5] < model.birth[4]) != five_older)
-      fail($sformatf("test setup: pair 4/5 not placed (axis %0d, order %0d)", by_column, five_older));
+      fail($sformatf("test setup: pair 4/5 not placed at (%0d, %0d) and (%0d, %0d), order %0d",
+                     x4, y4, x5, y5, five_older));
+  endtask
 
+  // Tracks 4 and 5 are 17 apart and track 5 is the later of the two in the shadow
+  // sweep. The identity warp leaves track 5's shadow at the old spacing, so the
+  // pair is closed only by track 5's own proximity pass.
+  task automatic close_pair(bit by_column, bit five_older);
+    place_pair(17, by_column, five_older);
     send_warp(warp_word(ONE, 0, 0, ONE, 0, 0));
     wait_warp_commit();
-    if (by_column) send_warp(warp_word(ONE, 0, 0, ONE * 16 / 17, 0, 16 * y4 / 17));
-    else send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * x4 / 17, 0));
+    contract_pair(by_column, five_older);
+  endtask
+
+  // warp by 16/17 along one axis about track 4, which must drop the younger of the pair
+  task automatic contract_pair(bit by_column, bit five_older);
+    int younger = five_older ? 4 : 5;
+    if (by_column) send_warp(warp_word(ONE, 0, 0, ONE * 16 / 17, 0, 16 * PAIR_Y / 17));
+    else send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * PAIR_X / 17, 0));
     wait_warp_commit();
     quiesce();
     if (model.valid[younger] || !model.valid[9 - younger] || model.live_tracks() != 5 ||
         model.round_distance(4, 5) != 16)
       fail($sformatf("test setup: pair 4/5 not closed to 16 (axis %0d, order %0d)", by_column, five_older));
     expire_tracks(125, 250);
+  endtask
+
+  // Tracks 4 and 5 start 18 apart. The warp contracts the axis by 16/17 about
+  // track 4, which leaves 17 for the pair as it stands at the acceptance. Track 5
+  // then moves one pixel towards track 4 after the sweep, and the commit must see
+  // the pair at 16, which only track 5's recompute finds.
+  task automatic late_pair(bit by_column, bit five_older);
+    int x5 = by_column ? PAIR_X : PAIR_X + 18;
+    int y5 = by_column ? PAIR_Y + 18 : PAIR_Y;
+    int sx = by_column ? 0 : -1;
+    int sy = by_column ? -1 : 0;
+    int moves;
+    longint p0;
+
+    core_reset_pulse();
+    wait_core_ready();
+    place_pair(18, by_column, five_older);
+
+    // all but the 32nd event now, that one in p0, so the move is written in p0 + 27
+    push_track(x5, y5, sx, sy, 1, 31 - model.count[5]);
+    quiesce(30);
+    moves = model.n_moves;
+    p0 = next_phase0(cycle + 30);
+    goto_cycle(p0 - 1);
+    ev(x5 + sx, y5 + sy, 1, sensor_us);
+    sensor_us += 2;
+    goto_cycle(p0 + 6);
+    contract_pair(by_column, five_older);
+
+    // The table of 12 is swept by the acceptance plus 20, and the commit
+    // must come after the move.
+    if (model.n_moves != moves + 1 || model.move_cycle < last_warp + 20 || model.last_commit <= model.move_cycle)
+      fail($sformatf("test setup: move in %0d not between the sweep after %0d and the commit in %0d",
+                     model.move_cycle, last_warp, model.last_commit));
   endtask
 
   // TEMPLATES
