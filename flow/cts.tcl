@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir clock_buffer_tree.tcl]
+source [file join $flow_dir scan_hold_cells.tcl]
 open_stage_corners 6_place
 
 set block [ord::get_db_block]
@@ -21,8 +24,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SRAM CLOCK PINS
 # The tree builder would put the nine SRAMs on a macro tree of their own,
-# clocked far from the registers. Their pins come off clk here and hang on
-# an early branch of the register tree below.
+# clocked far from the registers. Their pins come off clk here and get a
+# branch of their own from the port after the register tree is built.
 set clock_net [$block findNet clk]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -45,187 +48,12 @@ clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_cluster
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# EARLY BRANCH
-# Every net of the ungated clk tree, from the port through the tree buffers.
-proc tree_nets {root} {
-  set nets [list $root]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV|CKINV)} $name]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
+source [file join $flow_dir clock_sram.tcl]
 
-# The nine SRAM clock pins get a small tree of their own, built like the
-# register tree and hung from the clk tree through a tap buffer and a chain
-# of delay buffers. The tap and the chain aim the SRAMs' mean arrival at SS
-# at the registers' mean less the offset. The offset holds most of the
-# SRAMs' 50 ps input hold at FF, where a buffered offset shrinks to about
-# 0.55 of its SS value. Where no tap is early enough, the earliest one
-# stays, and the offset is what the register tree leaves; hold repair makes
-# up the rest at the SRAM inputs.
-set sram_offset 80.0
-set taps {}
-foreach net [tree_nets $clock_net] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    set arrival [clock_arrival [get_pins [$iterm getName]] clk slow]
-    if {$arrival ne ""} {
-      set box [$iterm getBBox]
-      lappend taps [list $net $arrival [$box xMin] [$box yMin]]
-    }
-  }
-}
-set register_slow [register_latency clk slow]
-set target [expr {$register_slow - $sram_offset}]
-puts [format "CTS clk tree taps %d, register latency at SS %.1f ps, SRAM target %.1f ps" \
-  [llength $taps] $register_slow $target]
-
-proc sram_mean {corner} {
-  set sum 0.0
-  foreach iterm $::sram_pins {
-    set sum [expr {$sum + [clock_arrival [get_pins [$iterm getName]] clk $corner]}]
-  }
-  return [expr {$sum / [llength $::sram_pins]}]
-}
-
-# Tap buffer and delay chain from a tree net to the SRAM tree's root net.
-set tap_buffer BUFx12_ASAP7_75t_SL
-set delay_buffer BUFx4_ASAP7_75t_SL
-set sram_root [odb::dbNet_create $block sram_clk]
-$sram_root setSigType CLOCK
-foreach iterm $sram_pins {
-  $iterm connect $sram_root
-}
-set chain_parts {}
-proc build_chain {tap stages} {
-  global block db dbu tap_buffer delay_buffer chain_parts sram_root
-  lassign $chain_parts insts nets
-  foreach inst $insts {
-    odb::dbInst_destroy $inst
-  }
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-  set insts {}
-  set nets {}
-  lassign $tap net arrival x y
-  set driver [odb::dbInst_create $block [$db findMaster $tap_buffer] sram_clk_tap]
-  lappend insts $driver
-  [$driver findITerm A] connect $net
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set wire [odb::dbNet_create $block sram_clk_delay_net_$stage]
-    $wire setSigType CLOCK
-    lappend nets $wire
-    [$driver findITerm Y] connect $wire
-    set driver [odb::dbInst_create $block [$db findMaster $delay_buffer] sram_clk_delay_$stage]
-    lappend insts $driver
-    [$driver findITerm A] connect $wire
-    $driver setLocation $x [expr {$y + ($stage + 1) * round(0.27 * $dbu)}]
-    $driver setPlacementStatus PLACED
-  }
-  [$driver findITerm Y] connect $sram_root
-  set chain_parts [list $insts $nets]
-}
-
-# The SRAM tree grows from its tap, so each candidate tap gets a tree of
-# its own. Candidates are the port net and the two latest trunk taps near
-# the middle of the SRAMs that are still well ahead of the target.
-proc clear_sram_tree {} {
-  global block sram_root sram_pins
-  set nets [list $sram_root]
-  set insts {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        lappend insts $inst
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  foreach inst $insts {
-    odb::dbInst_destroy $inst
-  }
-  foreach net [lrange $nets 1 end] {
-    odb::dbNet_destroy $net
-  }
-  foreach iterm $sram_pins {
-    if {[$iterm getNet] ne $sram_root} {
-      $iterm connect $sram_root
-    }
-  }
-}
-
-set middle_x 0
-set middle_y 0
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  incr middle_x [expr {[$box xMin] / [llength $sram_pins]}]
-  incr middle_y [expr {[$box yMin] / [llength $sram_pins]}]
-}
-set near {}
-foreach tap $taps {
-  lassign $tap net arrival x y
-  set distance [expr {(abs($x - $middle_x) + abs($y - $middle_y)) / double($dbu)}]
-  if {$distance < 120.0 && $arrival < $target - 60.0} {
-    lappend near $tap
-  }
-}
-set near [concat [list [lindex [lsort -real -index 1 $taps] 0]] \
-  [lrange [lsort -real -decreasing -index 1 $near] 0 1]]
-
-set best ""
-foreach tap $near {
-  clear_sram_tree
-  build_chain $tap 0
-  clock_tree_synthesis -clk_nets sram_clk -root_buf $tree_buffer -buf_list $tree_buffer {*}$cts_options
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set mean [sram_mean slow]
-  puts [format "CTS SRAM tree from %s (%.1f ps): mean arrival at SS %.1f ps" \
-    [[lindex $tap 0] getName] [lindex $tap 1] $mean]
-  if {$best eq "" || ($mean <= $target + 5.0 && $mean > [lindex $best 1])
-      || ([lindex $best 1] > $target + 5.0 && $mean < [lindex $best 1])} {
-    set best [list $tap $mean]
-  }
-}
-
-# Delay buffers make up what the best tap leaves early.
-lassign $best tap mean
-clear_sram_tree
-build_chain $tap 0
-clock_tree_synthesis -clk_nets sram_clk -root_buf $tree_buffer -buf_list $tree_buffer {*}$cts_options
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set stages 0
-while {[sram_mean slow] < $target - 8.0 && $stages < 8} {
-  incr stages
-  build_chain $tap $stages
-  estimate_parasitics -placement
-}
-puts [format "CTS SRAM tree on %s with %d delay buffers: mean arrival at SS %.1f ps against %.1f" \
-  [[lindex $tap 0] getName] $stages [sram_mean slow] $target]
-foreach iterm $sram_pins {
-  puts [format "CTS %s arrival at SS %.1f ps" [[$iterm getInst] getName] \
-    [clock_arrival [get_pins [$iterm getName]] clk slow]]
-}
+# SCAN CHAINS AND SCAN ENABLE
+# Both are rebuilt on the tree, ahead of any timing repair.
+source [file join $flow_dir scan_reorder.tcl]
+source [file join $flow_dir scan_enable.tcl]
 global_connect
 
 # PORT BUDGETS AFTER THE TREE
@@ -257,9 +85,17 @@ report_tree before_repair
 # channels, which are about half full.
 repair_design
 repair_timing -setup -setup_margin 20 -skip_pin_swap
-set cells_before [llength [$block getInsts]]
+set names_before {}
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
 repair_timing -hold -hold_margin 10 -skip_pin_swap
-set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    lappend hold_cells $inst
+  }
+}
 detailed_placement
 check_placement -verbose
 check_supplies CTS
@@ -299,7 +135,12 @@ foreach corner {slow fast} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
-puts "CTS cells added by hold repair: $hold_cells"
+puts "CTS cells added by hold repair: [llength $hold_cells] ([format_hold_counts [hold_cell_counts $hold_cells]])"
+set file [open $reports/cts_hold_cells.txt w]
+foreach inst $hold_cells {
+  puts $file [$inst getName]
+}
+close $file
 
 # SCAN ENABLE
 # The widest fanout and the depth of the scan_en buffer tree.
@@ -326,3 +167,16 @@ while {[llength $level] > 0} {
   set level $next
 }
 puts "CTS scan_en tree: $depth levels, at most $widest loads a net"
+
+# The port drives the same cell in both modes, so the tree is timed at SS
+# with func's setup less the case analysis that holds scan_en, as in shift.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+set insertion 0.0
+set slew 0.0
+foreach iterm $scan_en_loads {
+  set pin [get_pins [$iterm getName]]
+  set insertion [expr {max($insertion, [get_property $pin arrival_max])}]
+  set slew [expr {max($slew, [get_property $pin slew_max])}]
+}
+puts [format "CTS scan_en at SS: insertion %.1f ps, worst slew %.1f ps" $insertion $slew]

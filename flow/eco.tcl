@@ -31,6 +31,32 @@ proc limit_violations {} {
   return [regexp -all -line {\(VIOLATED\)|VIOLATED$} $text]
 }
 
+# HOLD CELLS BY STAGE
+# The tree stage lists its own hold cells, and the rest of those named hold
+# in the routed layout came from the repair on global routes.
+source [file join [file dirname [info script]] scan_hold_cells.tcl]
+set stream [open $reports/cts_hold_cells.txt]
+set tree_hold {}
+foreach name [split [string trim [read $stream]] \n] {
+  dict set tree_hold $name 1
+}
+close $stream
+set route_hold {}
+set routed_names {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set routed_names $name 1
+  if {[string match hold* $name] && ![dict exists $tree_hold $name]} {
+    lappend route_hold $inst
+  }
+}
+set tree_left 0
+foreach name [dict keys $tree_hold] {
+  incr tree_left [dict exists $routed_names $name]
+}
+puts "ECO hold cells from the tree stage still in the routed layout: $tree_left of [dict size $tree_hold]"
+puts "ECO hold cells added on global routes: [format_hold_counts [hold_cell_counts $route_hold]]"
+
 # WHAT IS LEFT AFTER ROUTING
 extract_routed 9_eco_before
 set setup_before [worst_slack max]
@@ -73,6 +99,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 5 -skip_pin_swap
+set eco_hold {}
+foreach inst [$block getInsts] {
+  if {![dict exists $instances_before [$inst getName]] && [string match hold* [$inst getName]]} {
+    lappend eco_hold $inst
+  }
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -119,6 +151,7 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO nets routed again: [llength $touched]"
+puts "ECO cells added by hold repair: [format_hold_counts [hold_cell_counts $eco_hold]]"
 global_route -end_incremental
 
 # DETAILED ROUTE

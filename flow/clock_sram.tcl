@@ -1,0 +1,170 @@
+# SRAM CLOCK BRANCH
+# The SRAM clock pins get a branch of their own from the clk port: a chain
+# of delay buffers at the port, a run of repeaters to the middle of the bank
+# row, and a tree built level by level over the eight banks, symmetric
+# about the middle, with one buffer at each pair of pins. The template SRAM
+# hangs on the tree's root through a run of buffers matched to the banks.
+# The chain's length sets the SRAMs' lead over the registers' mean arrival.
+set sram_buffer BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set coarse_buffer BUFx4_ASAP7_75t_SL
+set sram_reach [expr {110 * $dbu}]
+set bank_pins {}
+set other_pins {}
+set bank_insts [lmap index {0 1 2 3 4 5 6 7} {bank_macro $index}]
+foreach iterm $sram_pins {
+  if {[$iterm getInst] in $bank_insts} {
+    lappend bank_pins $iterm
+  } else {
+    lappend other_pins $iterm
+  }
+}
+set sram_tops [buffer_tree $bank_pins {2 2 2} [list $sram_buffer $sram_buffer $trunk_buffer] sram_clk_tree CLOCK \
+  $sram_reach]
+if {[llength $sram_tops] != 1} {
+  error "SRAM clock tree ended with [llength $sram_tops] roots"
+}
+lassign [lindex $sram_tops 0] root_input root_x root_y
+
+# TRUNK
+# The trunk runs along the north band, right above the macros' clock pins,
+# so that legalization moves no repeater off its line.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set port_x [expr {max([$port_box xMax], [$core xMin])}]
+set port_y [$port_box yMin]
+set port_buffer [new_buffer $trunk_buffer sram_clk_port $port_x $port_y]
+[$port_buffer findITerm A] connect $clock_net
+set port_net [new_net sram_clk_port_net CLOCK]
+[$port_buffer findITerm Y] connect $port_net
+set north_y [expr {[[[bank_macro 0] getBBox] yMax] + round(0.54 * $dbu)}]
+set trunk_length [expr {abs($north_y - $port_y) + abs($root_x - $port_x)}]
+lassign [repeater_run $port_x $north_y $root_x $north_y [expr {max(1, int(ceil($trunk_length / $sram_reach)) - 1)}] \
+  $trunk_buffer sram_clk_trunk CLOCK] trunk_input root_net
+$trunk_input connect $port_net
+$root_input connect $root_net
+
+# Mean clock arrival at the SRAM pins, and their lead over the registers.
+proc sram_mean {corner} {
+  foreach iterm $::sram_pins {
+    if {[clock_arrival [get_pins [$iterm getName]] clk $corner] eq ""} {
+      error "no clock arrival at [$iterm getName]"
+    }
+  }
+  return [mean_arrival $::sram_pins $corner]
+}
+
+# The chain's stages are stacked a row apart beside the port, between the
+# port net and the port buffer. The first fine ones of the port buffer and
+# the stages take their LVT twins.
+set sram_chain {}
+proc sram_delay_chain {stages fine} {
+  global block db dbu sram_chain clock_net port_buffer port_x port_y trunk_buffer coarse_buffer
+  foreach inst $sram_chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set sram_chain {}
+  set input [$port_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set port_master [expr {$fine > 0 ? [lvt_twin $trunk_buffer] : $trunk_buffer}]
+  $port_buffer swapMaster [$db findMaster $port_master]
+  set net $clock_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set master [expr {$stage + 1 < $fine ? [lvt_twin $coarse_buffer] : $coarse_buffer}]
+    set buffer [new_buffer $master sram_clk_delay_$stage $port_x [expr {$port_y + ($stage + 1) * round(0.27 * $dbu)}]]
+    [$buffer findITerm A] connect $net
+    set net [new_net sram_clk_delay_net_$stage CLOCK]
+    [$buffer findITerm Y] connect $net
+    lappend sram_chain $buffer
+  }
+  $input connect $net
+  estimate_parasitics -placement
+  return [expr {$::register_fast - [sram_mean fast]}]
+}
+
+proc lvt_twin {master} {
+  return [regsub {_SL$} $master _L]
+}
+
+# TEMPLATE SRAM
+# Its run starts as long as a bank's path below the root and then gets the
+# stages that bring it to the banks' mean arrival.
+proc template_run {count} {
+  global block root_net root_x root_y other_pins sram_buffer
+  foreach inst [$block getInsts] {
+    if {[string match sram_clk_template_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $other_pins {
+    set box [$iterm getBBox]
+    lassign [repeater_run $root_x $root_y [$box xMin] [$box yMin] $count $sram_buffer sram_clk_template CLOCK] \
+      first last
+    $first connect $root_net
+    $iterm connect $last
+  }
+  estimate_parasitics -placement
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach iterm $pins {
+    set sum [expr {$sum + [clock_arrival [get_pins [$iterm getName]] clk $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set bank_depth 0
+set net [[lindex $bank_pins 0] getNet]
+while {$net ne $root_net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  incr bank_depth
+}
+if {[llength $other_pins] > 0} {
+  template_run $bank_depth
+  set root_arrival [clock_arrival [get_pins [$root_input getName]] clk fast]
+  set template_arrival [mean_arrival $other_pins fast]
+  set stage_delay [expr {($template_arrival - $root_arrival) / $bank_depth}]
+  set extra [expr {max(0, round(([mean_arrival $bank_pins fast] - $template_arrival) / $stage_delay))}]
+  template_run [expr {$bank_depth + $extra}]
+  puts [format "CTS SRAM branch: banks %d buffers below the root, template %d" $bank_depth [expr {$bank_depth + $extra}]]
+}
+
+# CALIBRATION
+# The lead is set at FF, where it holds the SRAM inputs' 50 ps hold. A
+# coarse stage is an SLVT buffer. A fine step turns the port buffer or a
+# stage into its LVT twin, a few ps slower. Extracted wires gave the
+# registers about 10 ps less insertion at FF than the estimate here, so
+# the routed lead comes out larger than the target.
+set sram_lead 50.0
+set register_fast [register_latency clk fast]
+set lead_bare [sram_delay_chain 0 0]
+set coarse_step [expr {($lead_bare - [sram_delay_chain 4 0]) / 4.0}]
+set stages [expr {max(0, int(floor(($lead_bare - $sram_lead) / $coarse_step)))}]
+while {$stages > 0 && [sram_delay_chain $stages 0] < $sram_lead} {
+  incr stages -1
+}
+while {[sram_delay_chain [expr {$stages + 1}] 0] >= $sram_lead} {
+  incr stages
+}
+set fine 0
+while {$fine <= $stages && [sram_delay_chain $stages [expr {$fine + 1}]] >= $sram_lead} {
+  incr fine
+}
+set lead [sram_delay_chain $stages $fine]
+puts [format "CTS SRAM branch: lead at FF %.1f ps bare, %d delay stages, %d LVT, coarse step %.1f ps, lead %.1f ps against %.1f" \
+  $lead_bare $stages $fine $coarse_step $lead $sram_lead]
+foreach iterm $sram_pins {
+  puts [format "CTS %s arrival at FF %.1f ps, at SS %.1f ps" [[$iterm getInst] getName] \
+    [clock_arrival [get_pins [$iterm getName]] clk fast] [clock_arrival [get_pins [$iterm getName]] clk slow]]
+}
