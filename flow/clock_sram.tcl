@@ -4,10 +4,11 @@
 # row, and a tree built level by level over the eight banks, symmetric
 # about the middle, with one buffer at each pair of pins. The template SRAM
 # hangs on the tree's root through a run of buffers matched to the banks.
-# The chain's length sets the SRAMs' lead over the registers' mean arrival.
+# Two chains at the port, one ahead of the branch and one ahead of the
+# register tree's root, set the SRAMs' lead over the registers' mean
+# arrival.
 set sram_buffer BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set coarse_buffer BUFx4_ASAP7_75t_SL
 set sram_reach [expr {110 * $dbu}]
 set bank_pins {}
 set other_pins {}
@@ -33,6 +34,7 @@ set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set port_x [expr {max([$port_box xMax], [$core xMin])}]
 set port_y [$port_box yMin]
+set register_roots [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set port_buffer [new_buffer $trunk_buffer sram_clk_port $port_x $port_y]
 [$port_buffer findITerm A] connect $clock_net
 set port_net [new_net sram_clk_port_net CLOCK]
@@ -55,11 +57,10 @@ proc sram_mean {corner} {
 }
 
 # The chain's stages are stacked a row apart beside the port, between the
-# port net and the port buffer. The first fine ones of the port buffer and
-# the stages take their LVT twins.
+# port net and the port buffer.
 set sram_chain {}
-proc sram_delay_chain {stages fine} {
-  global block db dbu sram_chain clock_net port_buffer port_x port_y trunk_buffer coarse_buffer
+proc sram_delay_chain {masters} {
+  global block dbu sram_chain clock_net port_buffer port_x port_y
   foreach inst $sram_chain {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
@@ -70,24 +71,49 @@ proc sram_delay_chain {stages fine} {
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  set port_master [expr {$fine > 0 ? [lvt_twin $trunk_buffer] : $trunk_buffer}]
-  $port_buffer swapMaster [$db findMaster $port_master]
   set net $clock_net
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set master [expr {$stage + 1 < $fine ? [lvt_twin $coarse_buffer] : $coarse_buffer}]
+  set stage 0
+  foreach master $masters {
     set buffer [new_buffer $master sram_clk_delay_$stage $port_x [expr {$port_y + ($stage + 1) * round(0.27 * $dbu)}]]
     [$buffer findITerm A] connect $net
     set net [new_net sram_clk_delay_net_$stage CLOCK]
     [$buffer findITerm Y] connect $net
     lappend sram_chain $buffer
+    incr stage
   }
   $input connect $net
   estimate_parasitics -placement
   return [expr {$::register_fast - [sram_mean fast]}]
 }
 
-proc lvt_twin {master} {
-  return [regsub {_SL$} $master _L]
+# A chain ahead of the register tree's root, stacked below the port, makes
+# the lead larger where the branch alone leaves it short.
+set register_chain {}
+proc register_delay_chain {stages} {
+  global block dbu register_chain register_roots clock_net port_x port_y register_buffer
+  foreach inst $register_chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set register_chain {}
+  set net $clock_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [new_buffer $register_buffer clk_register_delay_$stage $port_x [expr {$port_y - ($stage + 1) * round(0.27 * $dbu)}]]
+    [$buffer findITerm A] connect $net
+    set net [new_net clk_register_delay_net_$stage CLOCK]
+    [$buffer findITerm Y] connect $net
+    lappend register_chain $buffer
+  }
+  foreach iterm $register_roots {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  estimate_parasitics -placement
+  set ::register_fast [register_latency clk fast]
+  return [expr {$::register_fast - [sram_mean fast]}]
 }
 
 # TEMPLATE SRAM
@@ -141,29 +167,58 @@ if {[llength $other_pins] > 0} {
 }
 
 # CALIBRATION
-# The lead is set at FF, where it holds the SRAM inputs' 50 ps hold. A
-# coarse stage is an SLVT buffer. A fine step turns the port buffer or a
-# stage into its LVT twin, a few ps slower. Extracted wires gave the
-# registers about 10 ps less insertion at FF than the estimate here, so
-# the routed lead comes out larger than the target.
-set sram_lead 50.0
+# The lead is set at FF, where the SRAM inputs need 50 ps of hold. The
+# derates (5 % early and late) and a common path of the port alone take
+# about 20 ps of it off at the hold check: a lead of 53 ps at this estimate
+# left 2,000 SRAM inputs within 15 ps of the hold margin, and one of 66 ps
+# cleared them, at the cost of some misses on the SRAMs' read data. A
+# larger lead moves more of those. Register stages (SLVT buffers
+# of about 13 ps) come first while the lead is short. The SRAM chain then
+# takes up to three stages from a ladder of buffers whose delays, measured
+# one by one, differ by a few ps, and the chain that comes closest above
+# the target is kept.
+set sram_lead 64.0
+set register_buffer BUFx4_ASAP7_75t_SL
+set ladder {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set register_fast [register_latency clk fast]
-set lead_bare [sram_delay_chain 0 0]
-set coarse_step [expr {($lead_bare - [sram_delay_chain 4 0]) / 4.0}]
-set stages [expr {max(0, int(floor(($lead_bare - $sram_lead) / $coarse_step)))}]
-while {$stages > 0 && [sram_delay_chain $stages 0] < $sram_lead} {
-  incr stages -1
+set lead_bare [sram_delay_chain {}]
+set register_stages 0
+set lead_base $lead_bare
+while {$lead_base < $sram_lead && $register_stages < 8} {
+  incr register_stages
+  set lead_base [register_delay_chain $register_stages]
 }
-while {[sram_delay_chain [expr {$stages + 1}] 0] >= $sram_lead} {
-  incr stages
+set step {}
+foreach master $ladder {
+  dict set step $master [expr {$lead_base - [sram_delay_chain [list $master]]}]
 }
-set fine 0
-while {$fine <= $stages && [sram_delay_chain $stages [expr {$fine + 1}]] >= $sram_lead} {
-  incr fine
+
+# Chains of up to three stages, by the lead that the steps predict.
+set chains [list [list {} $lead_base]]
+foreach first $ladder {
+  lappend chains [list [list $first] [expr {$lead_base - [dict get $step $first]}]]
+  foreach second [lrange $ladder [lsearch $ladder $first] end] {
+    set two [expr {$lead_base - [dict get $step $first] - [dict get $step $second]}]
+    lappend chains [list [list $first $second] $two]
+    foreach third [lrange $ladder [lsearch $ladder $second] end] {
+      lappend chains [list [list $first $second $third] [expr {$two - [dict get $step $third]}]]
+    }
+  }
 }
-set lead [sram_delay_chain $stages $fine]
-puts [format "CTS SRAM branch: lead at FF %.1f ps bare, %d delay stages, %d LVT, coarse step %.1f ps, lead %.1f ps against %.1f" \
-  $lead_bare $stages $fine $coarse_step $lead $sram_lead]
+set chain {}
+foreach candidate [lsort -real -index 1 $chains] {
+  lassign $candidate masters predicted
+  if {$predicted < $sram_lead} {
+    continue
+  }
+  if {[sram_delay_chain $masters] >= $sram_lead} {
+    set chain $masters
+    break
+  }
+}
+set lead [sram_delay_chain $chain]
+puts [format "CTS SRAM branch: lead at FF %.1f ps bare, %d stages ahead of the registers, SRAM chain {%s}, lead %.1f ps against %.1f" \
+  $lead_bare $register_stages $chain $lead $sram_lead]
 foreach iterm $sram_pins {
   puts [format "CTS %s arrival at FF %.1f ps, at SS %.1f ps" [[$iterm getInst] getName] \
     [clock_arrival [get_pins [$iterm getName]] clk fast] [clock_arrival [get_pins [$iterm getName]] clk slow]]

@@ -143,21 +143,30 @@ foreach inst $hold_cells {
 close $file
 
 # SCAN ENABLE
-# The widest fanout and the depth of the scan_en buffer tree.
+# Levels, widest net, insertion and worst slew of the scan_en tree. The port
+# drives the same cell in both modes, so the tree is timed at SS with func's
+# setup less the case analysis that holds scan_en, as in shift.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
 set level [list [$block findNet scan_en]]
 set depth 0
 set widest 0
+set insertion 0.0
+set slew 0.0
 while {[llength $level] > 0} {
   set next {}
   foreach net $level {
-    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] - 1}]
-    set widest [expr {max($widest, $loads + 1)}]
+    set widest [expr {max($widest, [llength [$net getITerms]] - 1 + [llength [$net getBTerms]])}]
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [$iterm getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        set insertion [expr {max($insertion, [get_property $pin arrival_max])}]
       }
     }
   }
@@ -166,17 +175,5 @@ while {[llength $level] > 0} {
   }
   set level $next
 }
-puts "CTS scan_en tree: $depth levels, at most $widest loads a net"
-
-# The port drives the same cell in both modes, so the tree is timed at SS
-# with func's setup less the case analysis that holds scan_en, as in shift.
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
-set insertion 0.0
-set slew 0.0
-foreach iterm $scan_en_loads {
-  set pin [get_pins [$iterm getName]]
-  set insertion [expr {max($insertion, [get_property $pin arrival_max])}]
-  set slew [expr {max($slew, [get_property $pin slew_max])}]
-}
-puts [format "CTS scan_en at SS: insertion %.1f ps, worst slew %.1f ps" $insertion $slew]
+puts [format "CTS scan_en tree: %d levels, at most %d loads a net, insertion at SS %.1f ps, worst slew %.1f ps" \
+  $depth $widest $insertion $slew]

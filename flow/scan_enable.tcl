@@ -2,9 +2,9 @@
 # scan_en reaches every scan flop, and repair strings buffers on it level by
 # level. Here the placement's buffers come out and a tree goes in: a trunk
 # of repeaters runs east along the south band from the port on the west
-# edge, and each repeater feeds a tree of three equal levels over the loads
+# edge, and each repeater feeds a tree of two equal levels over the loads
 # of its own slice of the die. The tree is marked dont_touch, so that repair
-# leaves it as built.
+# leaves it as built; a routed net over the slew limit would then stay.
 set scan_en_net [$block findNet scan_en]
 set scan_en_loads {}
 set old_buffers {}
@@ -35,49 +35,67 @@ foreach item [lrange $nets 1 end] {
 }
 
 # TRUNK
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
 set scan_en_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set port_x [expr {max([$scan_en_box xMax], [$core xMin])}]
 set port_y [$scan_en_box yMin]
 set trunk_y [expr {([$core yMin] + [[[bank_macro 0] getBBox] yMin]) / 2}]
-set east [expr {[$core xMax] - 60 * $dbu}]
 set port_buffer [new_buffer $trunk_buffer scan_en_trunk_port $port_x $port_y]
 [$port_buffer findITerm A] connect $scan_en_net
 set port_net [new_net scan_en_trunk_port_net SIGNAL]
 [$port_buffer findITerm Y] connect $port_net
-lassign [repeater_run $port_x $trunk_y $east $trunk_y [run_count $port_x $trunk_y $east $trunk_y [expr {110 * $dbu}]] \
-  $trunk_buffer scan_en_trunk SIGNAL] trunk_input
+
+# The repeaters stand in the middle of equal slices of the core's width.
+set width [expr {[$core xMax] - $port_x}]
+set count [expr {int(ceil($width / (180.0 * $dbu)))}]
+set slice_width [expr {$width / double($count)}]
+lassign [repeater_run [expr {$port_x - $slice_width / 2}] $trunk_y [expr {[$core xMax] + $slice_width / 2}] $trunk_y \
+  $count $trunk_buffer scan_en_trunk SIGNAL] trunk_input
 $trunk_input connect $port_net
 
 # SLICES
-# Each trunk repeater's output net feeds the loads between it and the next.
+# Each trunk buffer feeds the loads nearest to it in x, through two levels
+# of bisection. A top buffer farther than 100 um from its trunk buffer is
+# reached through repeaters.
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[string match scan_en_trunk_* [$inst getName]]} {
     lappend trunk_nets [list [$inst getLocation] [[$inst findITerm Y] getNet]]
   }
 }
-set trunk_nets [lsort -integer -index {0 0} $trunk_nets]
 set slices [lrepeat [llength $trunk_nets] {}]
 foreach iterm $scan_en_loads {
   set x [[$iterm getBBox] xMin]
-  set slice 0
+  set nearest 0
   foreach item $trunk_nets {
-    if {[lindex $item 0 0] <= $x} {
-      set slice [lsearch -exact $trunk_nets $item]
+    if {abs([lindex $item 0 0] - $x) < abs([lindex $trunk_nets $nearest 0 0] - $x)} {
+      set nearest [lsearch -exact $trunk_nets $item]
     }
   }
-  lset slices $slice [concat [lindex $slices $slice] [list $iterm]]
+  lset slices $nearest [concat [lindex $slices $nearest] [list $iterm]]
 }
 
-set scan_en_masters {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set scan_en_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set reach [expr {100 * $dbu}]
 set slice 0
 foreach item $trunk_nets loads $slices {
-  set net [lindex $item 1]
+  lassign $item location net
+  lassign $location from_x from_y
   if {[llength $loads] > 0} {
-    foreach top [buffer_tree $loads {32 8 8} $scan_en_masters scan_en_tree_$slice SIGNAL] {
-      [lindex $top 0] connect $net
+    set top_index 0
+    foreach top [buffer_tree $loads {32 16} $scan_en_masters scan_en_tree_$slice SIGNAL] {
+      lassign $top input x y
+      set repeaters [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / $reach)) - 1}]
+      if {$repeaters > 0} {
+        lassign [repeater_run $from_x $from_y $x $y $repeaters [lindex $scan_en_masters end] \
+          scan_en_reach_${slice}_$top_index SIGNAL] first last
+        $first connect $net
+        $input connect $last
+      } else {
+        $input connect $net
+      }
+      incr top_index
     }
   }
   incr slice

@@ -1,6 +1,7 @@
 # HOLD CELL CLASSES
-# A hold cell is counted by the pins that its string of hold cells reaches:
-# an SRAM input first, then a scan flop's SI, else a functional pin.
+# A hold cell is counted by the pins that it reaches through buffers and
+# inverters: an SRAM input first, then a scan flop's SI, else a functional
+# pin. Most SRAM inputs come from a register through one inverter.
 proc hold_cell_class {inst} {
   set nets [list [[$inst findITerm Y] getNet]]
   set class functional
@@ -18,7 +19,7 @@ proc hold_cell_class {inst} {
       if {[$master isBlock]} {
         return sram
       }
-      if {[string match hold* [$sink getName]] && [string match BUF* [$master getName]]} {
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
         lappend nets [[$sink findITerm Y] getNet]
       } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         set class scan
