@@ -169,7 +169,7 @@ if {[llength $other_pins] > 0} {
 # CALIBRATION
 # The lead is set at FF, where the SRAM inputs need 50 ps of hold. The
 # derates (5 % early and late) and a common path of the port alone take
-# about 20 ps of it off at the hold check: a lead of 53 ps at this estimate
+# about 20 ps of it off at the hold check: a lead of 52 ps at this estimate
 # left 2,000 SRAM inputs within 15 ps of the hold margin, and one of 66 ps
 # cleared them, at the cost of some misses on the SRAMs' read data. A
 # larger lead moves more of those. Register stages (SLVT buffers
