@@ -47,9 +47,10 @@ PLACED_DEF := $(PNR_DIR)/6_place.def
 # Stages from the clock tree on time the SS and FF corners, and source the
 # router's own options from hooks.
 PNR_LATE := flow/corners.tcl $(PNR_SDC) $(wildcard constraints/*.sdc)
-$(eval $(call pnr_stage,7_cts,flow/cts.tcl,6_place,$(PNR_LATE) tools/hooks/cts_options.tcl))
+$(eval $(call pnr_stage,7_cts,flow/cts.tcl,6_place,$(PNR_LATE) tools/hooks/cts_options.tcl \
+  flow/clock_buffer_tree.tcl flow/clock_sram.tcl flow/scan_reorder.tcl flow/scan_enable.tcl flow/scan_hold_cells.tcl))
 $(eval $(call pnr_stage,8_route,flow/route.tcl,7_cts,$(PNR_LATE)))
-$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE)))
+$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE) flow/scan_hold_cells.tcl))
 $(eval $(call pnr_stage,final,flow/final.tcl,9_eco,$(PNR_LATE)))
 
 FINAL_DEF := $(PNR_DIR)/final.def
