@@ -72,7 +72,8 @@ check-clock-tree:
 
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, and for the reason that was broken in.
-# The copies start from the placed and tree databases, which exist before the routed one.
+# The copies start from the placed and tree databases, which exist before the routed one. The
+# chains' order is the tree stage's, so the scan copies start from its database.
 BAD_DIR := $(CHECK_DIR)/bad
 CHECK_BAD_DEF ?= $(PLACED_DEF)
 BAD_SRAMS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank_$(bank).u_sram.macro/clk) u_update.spawn.template_sram.macro/clk
@@ -88,7 +89,7 @@ checks-bad: $(CELL_MODELS)
 	@mkdir -p $(BAD_DIR)
 	@python3 checks/bad_inputs.py swap-chain-list $(CHECK_CHAINS) $(BAD_DIR)/swapped_chains.csv
 	@$(call expect_fail,scan_shift_swapped,chain 3 position 100: netlist has,\
-	  python3 checks/scan_shift.py --def $(CHECK_BAD_DEF) --chains $(BAD_DIR)/swapped_chains.csv \
+	  python3 checks/scan_shift.py --def $(CHECK_CTS_DEF) --chains $(BAD_DIR)/swapped_chains.csv \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/scan_shift_swapped --simulator '$(SIM_COMMAND)')
 	@python3 checks/bad_inputs.py break-link $(BAD_DIR)/scan_shift_swapped/netlist.v $(CHECK_CHAINS) \
 	  $(BAD_DIR)/broken_link.v
