@@ -84,9 +84,11 @@ model:
 
 # SIGN-OFF
 # The whole run, then the own checks, whose failures are the next work as well.
+# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DEF) $(BUILD)/pnr/final.gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff-full || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
