@@ -50,28 +50,50 @@ check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # HAND-OFF VIEWS
-# Each corner's Liberty and SPEF come from a session of its own, from SDC copies without the
-# set_driving_cell lines, which would count the port driver into every arc of the model.
+# The views follow whatever final database, netlist and GDS stand in the layout folder, and are
+# written again only when the content of those or of their scripts changes. Each corner's
+# Liberty and SPEF, and each mode's SDC, come from a session of its own, from SDC copies
+# without the set_driving_cell lines, which would count the port driver into every arc of the
+# model. The standalone SDC gets the drivers back.
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.v $(VIEW_DIR)/lupus_eft_func.sdc \
-  $(VIEW_DIR)/lupus_eft_shift.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lupus_eft_$(corner).lib \
-  $(VIEW_DIR)/lupus_eft_$(corner).spef)
+VIEW_MODES := func shift
+VIEW_SOURCES := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds \
+  $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/slices.csv
+VIEW_SCRIPTS := flow/views.tcl flow/views_post.py flow/setup.tcl flow/corners.tcl flow/slices.tcl \
+  $(wildcard constraints/*.sdc)
+VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.gds $(VIEW_DIR)/lupus_eft.v \
+  $(VIEW_DIR)/scan_chains.csv $(VIEW_DIR)/slices/slices.tcl $(VIEW_DIR)/slices/setup.tcl \
+  $(VIEW_DIR)/slices/slices.csv \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/lupus_eft_$(corner).lib $(VIEW_DIR)/lupus_eft_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/lupus_eft_$(mode)_$(corner).sdc))
 
-views: $(VIEW_DIR)/lupus_eft.lef
+.PHONY: views
+views: $(VIEW_DIR)/views.done
 
-$(VIEW_DIR)/lupus_eft.lef: $(BUILD)/pnr/final.odb $(BUILD)/pnr/final.v flow/views.tcl flow/corners.tcl \
-    $(wildcard constraints/*.sdc)
-	@mkdir -p $(VIEW_DIR)/sdc
-	for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/sdc/$$(basename $$sdc); done
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
-	    > $(VIEW_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	VIEW_MODE=shift VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
-	  > $(VIEW_DIR)/views_shift.log 2>&1 || { tail -20 $(VIEW_DIR)/views_shift.log; exit 1; }
-	cp $(BUILD)/pnr/final.v $(VIEW_DIR)/lupus_eft.v
+# A missing final database or GDS is built by the flow; one that is there is taken as it is.
+$(STAMP_DIR)/views.hash: FORCE | $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES))
+	@mkdir -p $(@D)
+	@sha256sum $(VIEW_SOURCES) $(VIEW_SCRIPTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(VIEW_DIR)/views.done: $(STAMP_DIR)/views.hash
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/sdc $(VIEW_DIR)/slices
+	@for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/sdc/$$(basename $$sdc); done
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  echo "views: $$mode at $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl > $(VIEW_DIR)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 flow/views_post.py --view-dir $(VIEW_DIR) --def $(PNR_DIR)/final.def --corners $(VIEW_CORNERS) \
+	  --modes $(VIEW_MODES) --drivers constraints/ports.sdc
+	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/lupus_eft.gds
+	cp $(PNR_DIR)/final.v $(VIEW_DIR)/lupus_eft.v
+	cp $(PNR_DIR)/scan_chains.csv $(VIEW_DIR)/scan_chains.csv
+	cp flow/slices.tcl flow/setup.tcl $(PNR_DIR)/slices.csv $(VIEW_DIR)/slices/
 	@for file in $(VIEW_FILES); do [ -s $$file ] || { echo "views: $$file missing"; exit 1; }; done
+	@touch $@
 
 # TESTBENCH
 bench:

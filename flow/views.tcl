@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] corners.tcl]
 set corner [env_or VIEW_CORNER SS]
 set mode [env_or VIEW_MODE func]
 set view_dir [env_or VIEW_DIR build/views]
-set view_sdc $view_dir/sdc/$mode.sdc
+set raw_dir $view_dir/raw
+file mkdir $raw_dir
 
 foreach lib [corner_libraries $corner] {
   read_liberty $lib
@@ -16,22 +17,101 @@ read_db $pnr_dir/final.odb
 # The view's SDC has no set_driving_cell, which would count the port
 # driver into every arc of the model.
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc $view_dir/sdc/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The shift mode's session writes its constraints alone.
+# PARASITICS
+# The kit has one extraction model, so every corner gets the same RC; the
+# shift session reads the SPEF of its corner's functional session.
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/lupus_eft_$corner.spef
+}
+read_spef $view_dir/lupus_eft_$corner.spef
+
+# Early and late rise arrival of a clock at a pin, empty where it has none.
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    return [list $clock $early $late]
+  }
+  return ""
+}
+
+# REFERENCE PINS
+# Port budgets count from the register nearest the clock's mean arrival.
+# Their arrivals turn the written constraints into plain numbers.
+write_sdc -digits 4 $raw_dir/${mode}_$corner.sdc
+set file [open $raw_dir/${mode}_$corner.sdc]
+set text [read $file]
+close $file
+set file [open $raw_dir/reference_${mode}_$corner.csv w]
+puts $file "pin,clock,early_ps,late_ps"
+foreach pin [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
+  regexp {\{([^\}]*)\}} $pin -> name
+  set arrival [rise_arrival $name]
+  if {$arrival eq ""} {
+    error "no clock arrival at the reference pin $name"
+  }
+  puts $file [join [concat [list $name] $arrival] ,]
+}
+close $file
+
 if {$mode ne "func"} {
-  write_sdc $view_dir/lupus_eft_$mode.sdc
   exit
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/lupus_eft_$corner.spef
-read_spef $view_dir/lupus_eft_$corner.spef
+# TIMING MODEL
+# Without arrivals of both clocks in place, the model can leave out the
+# clock tree path of ring_clk, so both are timed first.
+with_output_to_variable latency {report_clock_latency -clock [all_clocks]}
+write_timing_model -library_name lupus_eft_$corner $raw_dir/lupus_eft_$corner.lib
 
-write_timing_model -library_name lupus_eft_$corner $view_dir/lupus_eft_$corner.lib
+# CLOCK ARRIVALS
+# Every register, SRAM and clock gate clock pin with its early and late
+# rise arrival, for the latency table of the integration notes.
+set file [open $view_dir/clock_arrival_$corner.csv w]
+puts $file "pin,kind,clock,early_ps,late_ps"
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  set kind register
+  if {[string match fakeram* $ref]} {
+    set kind sram
+  } elseif {[string match ICG* $ref]} {
+    set kind gate
+  }
+  set arrival [rise_arrival $pin]
+  if {$arrival ne ""} {
+    puts $file [join [concat [list [get_full_name $pin] $kind] $arrival] ,]
+  }
+}
+close $file
+
+# RING CLOCK TREE
+# The model gets the clock tree path of clk but none of ring_clk. Measure
+# both without derates, the way the model states clk's, over the input
+# slews of its table, so the post-processing can add ring_clk's and
+# compare its clk figures with the model's own.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set file [open $raw_dir/tree_$corner.csv w]
+puts $file "clock,slew_ps,edge,min_ps,max_ps"
+foreach clock {clk ring_clk} {
+  foreach slew {0 5 10 20 40 80 160 320} {
+    set_input_transition $slew [get_ports $clock]
+    with_output_to_variable text {report_clock_latency -clock $clock -digits 3}
+    foreach {edge pattern} {rise {rise -> rise} fall {fall -> fall}} {
+      set start [string first $pattern $text]
+      if {$start < 0 || ![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} [string range $text $start end] -> low high]} {
+        error "no $edge latency of $clock in the report"
+      }
+      puts $file "$clock,$slew,$edge,$low,$high"
+    }
+  }
+  set_input_transition 0 [get_ports $clock]
+}
+close $file
 
 if {$corner eq "SS"} {
-  write_abstract_lef $view_dir/lupus_eft.lef
-  write_sdc $view_dir/lupus_eft_func.sdc
+  write_abstract_lef $raw_dir/lupus_eft.lef
 }
