@@ -51,16 +51,17 @@ check-floorplan: $(PLACED_DEF)
 
 # HAND-OFF VIEWS
 # The views follow whatever final database, netlist and GDS stand in the layout folder, and are
-# written again only when the content of those or of their scripts changes. Each corner's
-# Liberty and SPEF, and each mode's SDC, come from a session of its own, from SDC copies
-# without the set_driving_cell lines, which would count the port driver into every arc of the
-# model. The standalone SDC gets the drivers back.
+# written again only when the content of those or of their scripts changes. Each corner has a
+# session of the router for its Liberty and SPEF, from an SDC copy without the set_driving_cell
+# lines, which would count the port driver into every arc of the model, and a session of the
+# sign-off timer for each mode's standalone SDC.
+VIEW_TIMER ?= sta
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SOURCES := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds \
   $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/slices.csv
-VIEW_SCRIPTS := flow/views.tcl flow/views_post.py flow/setup.tcl flow/corners.tcl flow/slices.tcl \
+VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/views_post.py flow/setup.tcl flow/corners.tcl flow/slices.tcl \
   $(wildcard constraints/*.sdc)
 VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.gds $(VIEW_DIR)/lupus_eft.v \
   $(VIEW_DIR)/scan_chains.csv $(VIEW_DIR)/slices/slices.tcl $(VIEW_DIR)/slices/setup.tcl \
@@ -80,20 +81,32 @@ $(STAMP_DIR)/views.hash: FORCE | $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW
 $(VIEW_DIR)/views.done: $(STAMP_DIR)/views.hash
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/sdc $(VIEW_DIR)/slices
 	@for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/sdc/$$(basename $$sdc); done
-	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
-	  echo "views: $$mode at $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) \
-	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl > $(VIEW_DIR)/views_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
-	done; done
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "views: model at $$corner"; \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
+	    > $(VIEW_DIR)/views_model_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_model_$$corner.log; exit 1; }; \
+	  for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode SDC at $$corner"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(VIEW_TIMER) -no_init -exit flow/views_sdc.tcl \
+	      > $(VIEW_DIR)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
 	python3 flow/views_post.py --view-dir $(VIEW_DIR) --def $(PNR_DIR)/final.def --corners $(VIEW_CORNERS) \
-	  --modes $(VIEW_MODES) --drivers constraints/ports.sdc
+	  --modes $(VIEW_MODES)
 	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/lupus_eft.gds
 	cp $(PNR_DIR)/final.v $(VIEW_DIR)/lupus_eft.v
 	cp $(PNR_DIR)/scan_chains.csv $(VIEW_DIR)/scan_chains.csv
 	cp flow/slices.tcl flow/setup.tcl $(PNR_DIR)/slices.csv $(VIEW_DIR)/slices/
 	@for file in $(VIEW_FILES); do [ -s $$file ] || { echo "views: $$file missing"; exit 1; }; done
 	@touch $@
+
+# The integration notes name the layout by the commit whose flow built it; give
+# VIEW_LAYOUT_COMMIT when that is not the checkout's own.
+VIEW_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)
+.PHONY: views-tables
+views-tables: check-views
+	python3 flow/views_tables.py --views $(VIEW_DIR) --doc doc/integration.rst --checks $(BUILD)/checks/views \
+	  --layout "the routed layout of commit $(VIEW_LAYOUT_COMMIT)"
 
 # TESTBENCH
 bench:

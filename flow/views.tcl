@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] corners.tcl]
 # One corner a session: with several loaded, the fast view would take the
 # slow corner's clock-to-output and hide hold misses at the top.
 set corner [env_or VIEW_CORNER SS]
-set mode [env_or VIEW_MODE func]
 set view_dir [env_or VIEW_DIR build/views]
 set raw_dir $view_dir/raw
 file mkdir $raw_dir
@@ -14,19 +13,16 @@ foreach lib [corner_libraries $corner] {
 }
 read_db $pnr_dir/final.odb
 
-# The view's SDC has no set_driving_cell, which would count the port
+# The model's SDC has no set_driving_cell, which would count the port
 # driver into every arc of the model.
 set ::clock_tree_built 1
-read_sdc $view_dir/sdc/$mode.sdc
+read_sdc $view_dir/sdc/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit has one extraction model, so every corner gets the same RC; the
-# shift session reads the SPEF of its corner's functional session.
-if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $view_dir/lupus_eft_$corner.spef
-}
+# The kit has one extraction model, so every corner gets the same RC.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $view_dir/lupus_eft_$corner.spef
 read_spef $view_dir/lupus_eft_$corner.spef
 
 # Early and late rise arrival of a clock at a pin, empty where it has none.
@@ -36,29 +32,6 @@ proc rise_arrival {pin} {
     return [list $clock $early $late]
   }
   return ""
-}
-
-# REFERENCE PINS
-# Port budgets count from the register nearest the clock's mean arrival.
-# Their arrivals turn the written constraints into plain numbers.
-write_sdc -digits 4 $raw_dir/${mode}_$corner.sdc
-set file [open $raw_dir/${mode}_$corner.sdc]
-set text [read $file]
-close $file
-set file [open $raw_dir/reference_${mode}_$corner.csv w]
-puts $file "pin,clock,early_ps,late_ps"
-foreach pin [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
-  regexp {\{([^\}]*)\}} $pin -> name
-  set arrival [rise_arrival $name]
-  if {$arrival eq ""} {
-    error "no clock arrival at the reference pin $name"
-  }
-  puts $file [join [concat [list $name] $arrival] ,]
-}
-close $file
-
-if {$mode ne "func"} {
-  exit
 }
 
 # TIMING MODEL

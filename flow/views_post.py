@@ -308,7 +308,7 @@ def wire_boxes(line, vias):
 
 
 # SDC
-def fix_sdc(raw, references, drivers, out, mode, corner):
+def fix_sdc(raw, references, out, mode, corner):
     text = drop_tool_line(read(raw))
     text = "\n".join(line for line in text.split("\n") if not line.startswith("# libraries:"))
     arrivals = {}
@@ -343,17 +343,14 @@ def fix_sdc(raw, references, drivers, out, mode, corner):
             fail(f"unconverted reference pin: {line[:120]}")
         lines.append(line)
 
-    driver_lines = []
-    for path in drivers:
-        driver_lines += [line for line in read(path).split("\n") if line.startswith("set_driving_cell")]
-    if not driver_lines:
-        fail("no set_driving_cell in the constraints")
+    if "set_driving_cell" not in text:
+        fail(f"{raw} has no set_driving_cell")
     head = [f"# {HEADER}",
             f"# Mode {mode} at {corner}. Port delays count from the ideal clock edge and include the",
             "# early and late clock arrival at the register nearest the clock's mean arrival:"]
     head += [f"#   {clocks[pin]} {early:.1f} to {late:.1f} ps at {pin}" for pin, (early, late) in sorted(arrivals.items())]
     head.append("")
-    out.write_text("\n".join(head + lines + ["", "# DRIVERS", *driver_lines, ""]))
+    out.write_text("\n".join(head + lines))
     print(f"views: {out.name} {converted} port delays as numbers")
 
 
@@ -363,7 +360,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--drivers", nargs="+", required=True, help="constraint files with set_driving_cell")
     args = parser.parse_args()
 
     view_dir = pathlib.Path(args.view_dir)
@@ -373,7 +369,7 @@ def main():
         fix_liberty(raw / f"lupus_eft_{corner}.lib", raw / f"tree_{corner}.csv",
                     view_dir / f"lupus_eft_{corner}.lib")
         for mode in args.modes:
-            fix_sdc(raw / f"{mode}_{corner}.sdc", raw / f"reference_{mode}_{corner}.csv", args.drivers,
+            fix_sdc(raw / f"{mode}_{corner}.sdc", raw / f"reference_{mode}_{corner}.csv",
                     view_dir / f"lupus_eft_{mode}_{corner}.sdc", mode, corner)
 
 
