@@ -4,7 +4,8 @@ import pathlib
 import re
 import sys
 
-HEADER = "Written by make views (flow/views.tcl, flow/views_post.py) from build/pnr/final.odb. Do not edit."
+HEADER = ("Written by make views (flow/views.tcl, flow/views_sdc.tcl, flow/views_post.py) from the final "
+          "database. Do not edit.")
 
 # Planned edge and layer of every signal pin, by name.
 PIN_PLAN = [
