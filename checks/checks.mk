@@ -19,7 +19,7 @@ CLOCK_WORK = $(CHECK_DIR)/clock/$(basename $(notdir $(1)))
 CELL_MODELS := $(CHECK_DIR)/models/cells.v
 
 CHECK_TARGETS := check-scan-shift check-xprop check-slvt-share check-utilization check-slices \
-  check-sram-clock check-clock-tree
+  check-sram-clock check-clock-tree check-views
 .PHONY: checks checks-bad $(CHECK_TARGETS)
 
 # Every check runs even when an earlier one failed, and the last line counts them.
@@ -70,6 +70,15 @@ check-clock-tree:
 	python3 checks/clock_checks.py clock_tree $(CHECK_CLOCK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF))
 
+# HAND-OFF VIEWS
+# The Liberty view in a wrapper against the routed block, each at SS and FF. make views writes
+# the views again only when the layout or its scripts changed.
+CHECK_VIEWS ?= $(BUILD)/views
+CHECK_VIEW_CORNERS ?= SS FF
+check-views: views
+	python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners $(CHECK_VIEW_CORNERS) --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --work $(CHECK_DIR)/views
+
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, and for the reason that was broken in.
 # The copies start from the placed and tree databases, which exist before the routed one.
@@ -116,4 +125,7 @@ checks-bad: $(CELL_MODELS)
 	@$(call expect_fail,clock_tree,port registers of clk beyond,\
 	  python3 checks/clock_checks.py clock_tree $(BAD_DIR)/early_port_register.def --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/early_port_register)
+	@$(call expect_fail,views,[0-9][0-9] figures at SS beyond 2 ps,\
+	  python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners SS --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/views --delay-clock-arcs 20)
 	@echo "checks-bad: every check failed on its bad input"
