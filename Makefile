@@ -101,10 +101,11 @@ $(VIEW_DIR)/views.done: $(STAMP_DIR)/views.hash
 	@touch $@
 
 # The integration notes name the layout by the commit whose flow built it; give
-# VIEW_LAYOUT_COMMIT when that is not the checkout's own.
+# VIEW_LAYOUT_COMMIT when that is not the checkout's own. Their check figures come from the
+# last make check-views, which must be newer than the views.
 VIEW_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)
 .PHONY: views-tables
-views-tables: check-views
+views-tables: views
 	python3 flow/views_tables.py --views $(VIEW_DIR) --doc doc/integration.rst --checks $(BUILD)/checks/views \
 	  --layout "the routed layout of commit $(VIEW_LAYOUT_COMMIT)"
 
