@@ -94,9 +94,10 @@ the mean (limit 50 ps).
 Sign-off
 --------
 
-Sign-off's timing (``--only slack,electrical``, run signoff-cts on cts-reorder-6) finds hold
-met at SS and TT but five SRAM inputs short at FF in both modes, all on write data of banks 2
-and 3::
+Sign-off's timing (``--only slack,electrical``, output folder ``build/signoff-cts``, on
+cts-reorder-6) passes electrical and setup (+92.4 ps) and hold at SS and TT, but fails hold at
+FF in both modes. 295 of 33,272 endpoints miss, by 299 ps in all, every one an SRAM input of
+bank 2 (181) or bank 3 (114)::
 
     0.2449  u_bank_3.write_data[158]$_SDFF_PP0_/CLK (behind u_bank_3.u_write_gate.icg)
     0.2356  u_bank_3.u_sram.macro/clk
@@ -104,10 +105,10 @@ and 3::
 
 The write data registers sit behind their bank's clock gate and are clocked about 20 ps before
 the registers' mean, so their own lead over the SRAM is near 9 ps there. The flow's extraction
-gave the same inputs +18.4 ps, and its repair therefore left them alone. Calibrating the lead
-against the registers that drive each bank, not the mean, or an ECO round on sign-off's
-parasitics, would close them. Neither was run before the deadline, and the electrical part of
-that sign-off run had not finished when this was written.
+gave these inputs at least +18.4 ps, so its repair left them alone. Calibrating the lead
+against the registers that drive each bank rather than the mean, or an ECO round on
+sign-off's parasitics, would close them. Neither was run before the deadline, so this layout
+does not pass sign-off.
 
 Not checked
 -----------
