@@ -176,7 +176,10 @@ if {[llength $other_pins] > 0} {
 # of about 13 ps) come first while the lead is short. The SRAM chain then
 # takes up to three stages from a ladder of buffers whose delays, measured
 # one by one, differ by a few ps, and the chain that comes closest above
-# the target is kept.
+# the target is kept. The SRAMs' read data bounds the lead from above: their
+# clock-to-output is one typical figure at every corner while the lead grows
+# by 1.6 from FF to SS, and a target of 80 ps put hold cells on every
+# read-data register at SS.
 set sram_lead 64.0
 set register_buffer BUFx4_ASAP7_75t_SL
 set ladder {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}

@@ -12,6 +12,7 @@ set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 proc extract_routed {name} {
+  set_cut_resistance
   extract_parasitics -ext_model_file $::rules
   write_spef $::pnr_dir/$name.spef
   read_spef $::pnr_dir/$name.spef
@@ -58,13 +59,17 @@ puts "ECO hold cells from the tree stage still in the routed layout: $tree_left 
 puts "ECO hold cells added on global routes: [format_hold_counts [hold_cell_counts $route_hold]]"
 
 # WHAT IS LEFT AFTER ROUTING
-extract_routed 9_eco_before
+# On the parasitics that the make rule extracted in OpenROAD before this stage.
+read_spef $pnr_dir/8_route_extracted.spef
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 set limits_before [limit_violations]
 puts "ECO before: worst setup $setup_before ps, worst hold $hold_before ps, limit violations $limits_before"
 
-if {$setup_before >= 0 && $hold_before >= 0 && $limits_before == 0} {
+# Hold is repaired below a floor of 3 ps, which leaves room for the
+# difference between this timer and sign-off's.
+set hold_floor 3.0
+if {$setup_before >= 0 && $hold_before >= $hold_floor && $limits_before == 0} {
   puts "ECO nothing to repair"
   write_stage 9_eco
   exit
@@ -101,7 +106,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -skip_pin_swap
+repair_timing -hold -hold_margin 4 -skip_pin_swap
 set eco_hold {}
 foreach inst [$block getInsts] {
   if {![dict exists $instances_before [$inst getName]] && [string match hold* [$inst getName]]} {
@@ -169,4 +174,4 @@ extract_routed 9_eco
 set setup_after [worst_slack max]
 set hold_after [worst_slack min]
 set limits_after [limit_violations]
-puts "ECO after: worst setup $setup_after ps, worst hold $hold_after ps, limit violations $limits_after"
+puts "ECO after, on the router's extraction: worst setup $setup_after ps, worst hold $hold_after ps, limit violations $limits_after"

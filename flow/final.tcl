@@ -49,9 +49,10 @@ puts "FINAL router markers: [count_markers $reports/final_drc.rpt]"
 # TIMING
 read_timing_setup
 set_propagated_clock [all_clocks]
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $pnr_dir/final.spef
-read_spef $pnr_dir/final.spef
+write_spef $pnr_dir/final_router.spef
+read_spef $pnr_dir/final_router.spef
 foreach {name command} {
   wns {report_wns -digits 1}
   tns {report_tns -digits 1}

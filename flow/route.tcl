@@ -44,11 +44,14 @@ report_timing_figures global
 
 # REPAIR ON GLOBAL ROUTES
 # Routed wires run longer than the placement's estimate, so setup and hold
-# are repaired once more before the detailed route.
+# are repaired once more before the detailed route. Hold is repaired only where
+# it fails: with a margin of 2 to 8 ps the repair spread 2,600 to 3,800 cells
+# over the SRAM inputs, whose estimate here lies within a few ps of the
+# margin. The ECO repairs what the routed parasitics still leave short.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-repair_timing -hold -hold_margin 8 -skip_pin_swap
+repair_timing -hold -hold_margin -1 -skip_pin_swap
 detailed_placement
 global_route -end_incremental
 write_guides $pnr_dir/8_route.guide
@@ -83,6 +86,7 @@ check_supplies ROUTE
 write_stage 8_route
 
 # ROUTED TIMING
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $pnr_dir/8_route.spef
 read_spef $pnr_dir/8_route.spef

@@ -116,6 +116,18 @@ proc fill_cells {} {
   return $cells
 }
 
+# VIA RESISTANCE
+# The extraction rules carry no cut resistance, so each cut layer takes the
+# platform's via figure for placement estimates (in ohms here). V9 has none
+# there and takes V8's. Without them, routed hold at the SRAM inputs read up
+# to 14 ps better than sign-off's.
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 # Violations in a report of the router's check.
 proc count_markers {report} {
   set stream [open $report]

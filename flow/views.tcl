@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The kit has one extraction model, so every corner gets the same RC.
+set_cut_resistance
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $view_dir/lupus_eft_$corner.spef
 read_spef $view_dir/lupus_eft_$corner.spef
