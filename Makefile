@@ -119,13 +119,20 @@ model:
 	$(MAKE) -C model
 
 # SIGN-OFF
-# The whole run, then the own checks, whose failures are the next work as well.
-# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv.
+# The whole run and the own checks, whose failures are the next work as well. The checks
+# (with the hand-off views that one of them reads) run beside the whole run on a few cores
+# and print their log at the end. SIGNOFF_FLAGS=--record writes the run's main figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 11
 signoff: $(FINAL_DEF) $(BUILD)/pnr/final.gds
-	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-full || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full || status=1; \
+	echo "signoff: whole run ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/checks.log; \
+	echo "signoff: whole run and own checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
 
 # CI
