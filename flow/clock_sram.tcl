@@ -179,8 +179,10 @@ if {[llength $other_pins] > 0} {
 # the target is kept. The SRAMs' read data bounds the lead from above: their
 # clock-to-output is one typical figure at every corner while the lead grows
 # by 1.6 from FF to SS, and a target of 80 ps put hold cells on every
-# read-data register at SS.
-set sram_lead 64.0
+# read-data register at SS. At 64 ps the routed lead came to 43.1 ps on
+# sign-off's extraction, under the 45 ps that the plan asks for, so the
+# target is 70 ps.
+set sram_lead 70.0
 set register_buffer BUFx4_ASAP7_75t_SL
 set ladder {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set register_fast [register_latency clk fast]
