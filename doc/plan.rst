@@ -275,6 +275,15 @@ ask for at least 45 ps at FF, which gives 23 ps, and the same buffers give about
 80 ps at SS. At SS the offset costs the paths into the SRAM 80 ps
 (1,000 - 80 - 55 - 30 = 835 ps remain) and gives it back to the read path.
 
+The layout sets the offset against the registers' mean at FF, on a branch of its own
+from the clock port, and aims at 64 ps (about 110 ps at SS). The derates of both clock
+paths, which share only the port, take about 20 ps of it at the hold check, and the
+bank's channel registers, which launch into the SRAM, run up to 45 ps ahead of the mean,
+so hold cells make up the rest at the SRAM inputs. The offset is bounded from above by
+the read data: the SRAM's clock-to-output is one typical figure (218 ps) at every corner,
+while the offset grows by about 1.7 from FF to SS, and 80 ps at FF put hold cells on
+every read-data register at SS.
+
 Report FIFO depth. An event holds its reservation from acceptance to ``T + 7`` at
 the latest, 27 cycles, so at most six events hold one at a time. The acceptance test
 keeps two entries in hand. ``trk_valid`` and ``trk_ready`` are both registered at the

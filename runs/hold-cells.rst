@@ -131,6 +131,16 @@ tree and the SRAM branch sharing the trunk along the north band. Both change the
 which the builder balances well only from the port, and neither was tried. The port cells
 follow the port budgets in the constraints, which are not part of this work.
 
+With 24 um channels and the ECO
+-------------------------------
+
+On the closing floorplan the tree stage still adds 683 cells (scan 35, SRAM 51, functional
+597), and the route stage, which now repairs only failing ends, 65. The ECO on sign-off's
+extraction then adds 4,627, nearly all ahead of SRAM inputs, so the closing layout
+(route-extract) carries 5,375 hold cells. The scan share stays small (63 in all). Why the
+SRAM inputs need them, and what would remove them, is in ``hold-signoff.rst``. The aim of
+1,000 is not met.
+
 Not checked
 -----------
 

@@ -72,3 +72,75 @@ Each run has its own record in this folder.
      - not measured
      - 0
      - 38,247
+   * - place-base
+     - d49ad0c
+     - detailed placement (four threads, same as eight)
+     - +95.6
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 37,631
+   * - place-channels
+     - 80de537
+     - detailed placement, 24 um channels
+     - +108.3
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 37,588
+   * - route-fill
+     - d3a9033 (route-third's floorplan)
+     - final database, decap fill
+     - +54.6
+     - 0
+     - +9.7
+     - 17
+     - 0
+     - 38,452
+   * - route-channels
+     - d3a9033
+     - final database and GDS
+     - +86.6 (sign-off +100.4)
+     - 0
+     - +8.6 (sign-off +5.4)
+     - 8
+     - 0
+     - 38,472
+   * - cts-reorder-6
+     - 84ccb4b (route-third's floorplan)
+     - final database
+     - +77.5
+     - 0
+     - +7.9
+     - not taken
+     - 0
+     - 38,005
+   * - route-merged-8
+     - abc5bf1
+     - final database
+     - +81.6
+     - 0
+     - +9.5
+     - not kept
+     - 0
+     - 38,173
+   * - route-merged-m1
+     - abc5bf1 with hold margin -1 at routing
+     - final database
+     - +81.1
+     - 0
+     - +5.1 (sign-off -3.7)
+     - 4
+     - 0
+     - 37,869
+   * - route-extract
+     - c744284 (also 85b38b3)
+     - final database, GDS and whole sign-off (signoff-record)
+     - +81.0 (sign-off +88.4)
+     - 0
+     - +9.5 on the router's extraction (sign-off +4.6)
+     - 4
+     - 0
+     - 38,219

@@ -105,10 +105,30 @@ bank 2 (181) or bank 3 (114)::
 
 The write data registers sit behind their bank's clock gate and are clocked about 20 ps before
 the registers' mean, so their own lead over the SRAM is near 9 ps there. The flow's extraction
-gave these inputs at least +18.4 ps, so its repair left them alone. Calibrating the lead
-against the registers that drive each bank rather than the mean, or an ECO round on
-sign-off's parasitics, would close them. Neither was run before the deadline, so this layout
-does not pass sign-off.
+gave these inputs at least +18.4 ps, so its repair left them alone. This layout does not
+pass sign-off. ``hold-signoff.rst`` traces the difference to the router's extraction and
+closes it with an ECO on parasitics extracted as sign-off extracts them.
+
+Two routes with 24 um channels
+------------------------------
+
+On the floorplan of ``hot-spot.rst`` the branch keeps the 64 ps target. ``make
+check-sram-clock`` on two routes that differ in their hold repair at the route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lead at FF, estimate
+     - Smallest lead at FF, routed
+   * - route-merged-8 (route-stage hold margin 8 ps)
+     - 58.1 to 70.8 ps
+     - 52.4 ps
+   * - route-merged-m1 (margin -1 ps)
+     - 58.1 to 70.8 ps
+     - 53.8 ps
+
+The smallest routed lead moved by 1.4 ps between them and stays above 45 ps.
 
 Not checked
 -----------
