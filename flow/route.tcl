@@ -52,6 +52,27 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin -1 -skip_pin_swap
+
+# PORT BUFFERS
+# Every data input reaches a buffer before any logic. Hold cells had given
+# ring_rst_n one in some routes and left it on a register in others.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$bterm getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer \
+      -net_name port_net
+    puts "ROUTE buffer added after input [$bterm getName]"
+  }
+}
 detailed_placement
 global_route -end_incremental
 write_guides $pnr_dir/8_route.guide
