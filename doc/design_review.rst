@@ -91,17 +91,18 @@ Architecture review
        select, the merge, the write-data register and the address logic stand in
        them. The window slices and the quantizers stand in the south band under the
        channel's mouth.
-     - Run place-first: channel cell density 49 to 55%, vertical tracks 49 to 54%
-       used, no global-route overflow; route-third routed with 0 markers
+     - Run place-channels: channel cell density 50.8 to 54.4%, vertical tracks 44.5
+       to 53.5% used, no global-route overflow; route-lead70 routed with 0 markers
    * - R8
      - A 50 ps SRAM clock offset of buffers at SS is about 28 ps at FF. With
        ``SDFH`` clock-to-QN at about 43 ps, the SRAM's 50 ps hold and 8 ps
        uncertainty leave about 4 ps on an average leaf and fail on early ones.
      - medium
-     - The SRAM clock branch is at least 45 ps early at FF (about 80 ps at SS), and
-       every SRAM input has room for two hold cells in the channel.
-     - Own check sram_clock on route-third: SRAM lead 58.7 to 60.8 ps at FF, worst
-       SRAM input hold +24.5 ps, 370 hold cells on SRAM inputs, at most 3 on one
+     - The SRAM clock branch has a lead of its own from the port, calibrated at FF
+       (70 ps on the placement estimate, at least 45 ps routed on sign-off's
+       extraction), and every SRAM input has room for two hold cells in the channel.
+     - Own check sram_clock on route-lead70: routed lead at FF 52.4 ps at least on sign-off's extraction, worst SRAM
+       input hold +6.6 ps, 125 hold cells directly on SRAM inputs, at most 3 on one
    * - R9
      - The 49,500 synthesized cells grow by scan-shift hold buffers (about 3,200),
        the clock tree, port buffers and repair to about 57,000 placed at 16 tracks.

@@ -136,10 +136,12 @@ With 24 um channels and the ECO
 
 On the closing floorplan the tree stage still adds 683 cells (scan 35, SRAM 51, functional
 597), and the route stage, which now repairs only failing ends, 65. The ECO on sign-off's
-extraction then adds 4,627, nearly all ahead of SRAM inputs, so the closing layout
-(route-extract) carries 5,375 hold cells. The scan share stays small (63 in all). Why the
-SRAM inputs need them, and what would remove them, is in ``hold-signoff.rst``. The aim of
-1,000 is not met.
+extraction then adds 4,627, nearly all ahead of SRAM inputs, so the recorded layout
+(route-extract) carries 5,375 hold cells. The release layout (route-lead70), whose SRAM
+lead aims at 70 ps, carries 6,351: 3,275 at the tree stage, nearly all on the SRAMs' read
+data at SS, 36 at the route stage and 3,040 in the ECO. The scan share stays small (under
+100). Why the SRAM inputs and read data need them, and what would remove them, is in
+``hold-signoff.rst``. The aim of 1,000 is not met.
 
 Not checked
 -----------

@@ -63,7 +63,9 @@ What remains
 ------------
 
 The hold cells of route-extract come to 5,375 (tree 683, route 65, ECO 4,627), far from the
-aim of 1,000. Nearly all stand ahead of SRAM inputs, one to three each, because the branch
+aim of 1,000. Its routed lead at FF on sign-off's extraction was 43.1 ps, under the plan's
+45, so the release layout (route-lead70) aims at 70 ps: its lead is 52.4 ps, and its hold
+cells come to 6,351 (tree 3,275 on the read data at SS, route 36, ECO 3,040). Nearly all stand ahead of SRAM inputs, one to three each, because the branch
 is calibrated against the mean of all registers while each bank's inputs come from channel
 registers clocked well before it. A lead set for each bank against its own channel
 registers, or a trunk that the SRAM branch shares with the register tree so that common
