@@ -144,3 +144,12 @@ Each run has its own record in this folder.
      - 4
      - 0
      - 38,219
+   * - route-lead70
+     - 1c2c624
+     - final database, GDS and whole sign-off (signoff-release)
+     - +72.1 (sign-off +84.0)
+     - 0
+     - +9.7 on the router's extraction (sign-off +6.6)
+     - 19
+     - 0
+     - 38,298
