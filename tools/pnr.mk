@@ -15,7 +15,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC PLATFORM_DIR PNR_HOOK_DIR
 
 PNR_COMMON := flow/setup.tcl flow/scan_cells.tcl tools/pnr.mk
 
-# stage, script, previous stage, further inputs
+# stage, script, previous stage, further inputs, command before the stage, command after it
 # The database depends on the stage's hash alone, and on the previous database only for its
 # order, so a file written again with the same content (a netlist, a checkout's scripts)
 # leaves the stage as it is.
@@ -32,7 +32,7 @@ $(PNR_DIR)/$(1).odb: $(STAMP_DIR)/pnr_$(1).hash | $(if $(3),$(PNR_DIR)/$(3).odb)
 	$(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit $(2) > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { rm -f $$@ $(PNR_DIR)/$(1).def; tail -20 $(PNR_DIR)/$(1).log; exit 1; }
 	@grep -h '^[A-Z]* ' $(PNR_DIR)/$(1).log | grep -E '^(FLOORPLAN|SCAN|PINS|POWER|SLICES|PLACE|CTS|ROUTE|ECO|FINAL) ' || true
-	$(6)
+	$(if $(6),( $(6) ) || { rm -f $$@ $(PNR_DIR)/$(1).def; exit 1; })
 
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb ;
 endef
