@@ -153,3 +153,48 @@ Each run has its own record in this folder.
      - 19
      - 0
      - 38,298
+   * - route-merged-4
+     - abc5bf1 with hold margin 4 at routing
+     - final database
+     - +81.4
+     - 0
+     - +8.2
+     - 8
+     - 0
+     - 38,105
+   * - route-merged-2
+     - abc5bf1 with hold margin 2 at routing
+     - final database
+     - +81.0
+     - 0
+     - +5.2
+     - 5
+     - 0
+     - 38,088
+   * - route-lead80
+     - 85b38b3 with an SRAM lead of 80 ps (not kept)
+     - clock tree: 5,286 hold cells, all read data at SS
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not taken
+   * - route-lead72
+     - 85b38b3 with an SRAM lead of 72 ps (not kept)
+     - final database; ECO read -3.72 ps and added 3,771 cells
+     - +79.5
+     - 0
+     - +10.0 on the router's extraction
+     - not kept
+     - 0
+     - 38,337
+   * - release-first
+     - 139774d (SRAM lead 70 ps)
+     - final database and a release run, stopped after electrical failed (ring_rst_n without a port buffer)
+     - +71.7
+     - 0
+     - +8.1 on the router's extraction
+     - 19
+     - 0
+     - not taken
