@@ -196,5 +196,5 @@ Each run has its own record in this folder.
      - 0
      - +8.1 on the router's extraction
      - 19
-     - 0
+     - not kept
      - not taken
