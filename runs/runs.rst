@@ -195,6 +195,6 @@ Each run has its own record in this folder.
      - +71.7
      - 0
      - +8.1 on the router's extraction
-     - 19
      - not kept
+     - 0
      - not taken
