@@ -1,230 +1,390 @@
-# SRAM CLOCK BRANCH
-# The SRAM clock pins get a branch of their own from the clk port: a chain
-# of delay buffers at the port, a run of repeaters to the middle of the bank
-# row, and a tree built level by level over the eight banks, symmetric
-# about the middle, with one buffer at each pair of pins. The template SRAM
-# hangs on the tree's root through a run of buffers matched to the banks.
-# Two chains at the port, one ahead of the branch and one ahead of the
-# register tree's root, set the SRAMs' lead over the registers' mean
-# arrival.
-set sram_buffer BUFx16f_ASAP7_75t_SL
-set trunk_buffer BUFx24_ASAP7_75t_SL
-set sram_reach [expr {110 * $dbu}]
-set bank_pins {}
-set other_pins {}
-set bank_insts [lmap index {0 1 2 3 4 5 6 7} {bank_macro $index}]
-foreach iterm $sram_pins {
-  if {[$iterm getInst] in $bank_insts} {
-    lappend bank_pins $iterm
-  } else {
-    lappend other_pins $iterm
+# SRAM CLOCK BRANCHES
+# Each SRAM hangs on the register tree one level above the registers that
+# it talks to. A branch buffer takes the place of their leaf buffer and
+# drives their clock gates, and the ungated ones through a chain matched to
+# the gates, while the SRAM's clock pin stays on the net above. So the SRAM
+# leads its own registers by the branch buffer, the gate and the tree below
+# it, at every corner and in every route, and the clock path down to the
+# tap is common to both ends of every SRAM path, where pessimism removal
+# takes the derates off.
+set sram_tap_buffer BUFx12_ASAP7_75t_SL
+set sram_branch_buffer BUFx12_ASAP7_75t_SL
+set sram_match_buffer BUFx4_ASAP7_75t_SL
+
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
   }
+  return NULL
 }
-set sram_tops [buffer_tree $bank_pins {2 2 2} [list $sram_buffer $sram_buffer $trunk_buffer] sram_clk_tree CLOCK \
-  $sram_reach]
-if {[llength $sram_tops] != 1} {
-  error "SRAM clock tree ended with [llength $sram_tops] roots"
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
-lassign [lindex $sram_tops 0] root_input root_x root_y
 
-# TRUNK
-# The trunk runs along the north band, right above the macros' clock pins,
-# so that legalization moves no repeater off its line.
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set core [$block getCoreArea]
-set port_x [expr {max([$port_box xMax], [$core xMin])}]
-set port_y [$port_box yMin]
-set register_roots [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set port_buffer [new_buffer $trunk_buffer sram_clk_port $port_x $port_y]
-[$port_buffer findITerm A] connect $clock_net
-set port_net [new_net sram_clk_port_net CLOCK]
-[$port_buffer findITerm Y] connect $port_net
-set north_y [expr {[[[bank_macro 0] getBBox] yMax] + round(0.54 * $dbu)}]
-set trunk_length [expr {abs($north_y - $port_y) + abs($root_x - $port_x)}]
-lassign [repeater_run $port_x $north_y $root_x $north_y [expr {max(1, int(ceil($trunk_length / $sram_reach)) - 1)}] \
-  $trunk_buffer sram_clk_trunk CLOCK] trunk_input root_net
-$trunk_input connect $port_net
-$root_input connect $root_net
+# TREE NETS
+# Nets reached from the clk port through buffers and inverters, without a
+# clock gate on the way.
+proc tree_nets {root} {
+  set nets [dict create [$root getName] $root]
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [is_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL" && ![dict exists $nets [$next getName]]} {
+          dict set nets [$next getName] $next
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $nets
+}
 
-# Mean clock arrival at the SRAM pins, and their lead over the registers.
-proc sram_mean {corner} {
-  foreach iterm $::sram_pins {
-    if {[clock_arrival [get_pins [$iterm getName]] clk $corner] eq ""} {
+# OWN REGISTERS
+# Registers within a few cells of the SRAM's data pins: those that drive
+# its inputs and those that take its read data. Direct is 1 for a register
+# reached through buffers and inverters alone.
+proc own_registers {sram levels} {
+  set found {}
+  set pending {}
+  foreach iterm [$sram getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "clk" || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend pending [list [$iterm getNet] [$iterm isOutputSignal] 0 1]
+  }
+  set seen {}
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net forward depth direct
+    set pending [lrange $pending 1 end]
+    set key "[$net getName] $forward"
+    if {[dict exists $seen $key] && [dict get $seen $key] <= $direct} {
+      continue
+    }
+    dict set seen $key $direct
+    if {$forward} {
+      set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    } else {
+      set driver [driver_of $net]
+      set iterms [expr {$driver eq "" ? {} : [list $driver]}]
+    }
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        if {!$forward || [[$iterm getMTerm] getName] eq "D"} {
+          set old [expr {[dict exists $found $inst] ? [dict get $found $inst] : 0}]
+          dict set found $inst [expr {max($old, $direct)}]
+        }
+        continue
+      }
+      if {$depth >= $levels} {
+        continue
+      }
+      set through [expr {$direct && [is_repeater $inst]}]
+      if {$forward} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend pending [list $next 1 [expr {$depth + 1}] $through]
+        }
+      } else {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getSigType] ni {POWER GROUND}} {
+            lappend pending [list [$input getNet] 0 [expr {$depth + 1}] $through]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The pin where a register's clock leaves the tree: its clock gate's clock
+# pin, or its own clock pin where no gate stands between.
+proc tree_sink {register tree} {
+  set net [[$register findITerm CLK] getNet]
+  while {![dict exists $tree [$net getName]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst findITerm CLK]
+    }
+    if {![is_repeater $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$register findITerm CLK]
+}
+
+proc mean_fast_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set arrival [clock_arrival [get_pins [$iterm getName]] clk fast]
+    if {$arrival eq ""} {
       error "no clock arrival at [$iterm getName]"
     }
+    set sum [expr {$sum + $arrival}]
   }
-  return [mean_arrival $::sram_pins $corner]
+  return [expr {$sum / [llength $iterms]}]
 }
 
-# The chain's stages are stacked a row apart beside the port, between the
-# port net and the port buffer.
-set sram_chain {}
-proc sram_delay_chain {masters} {
-  global block dbu sram_chain clock_net port_buffer port_x port_y
-  foreach inst $sram_chain {
-    set net [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+# Every tenth clock pin of the registers behind the sinks, for their mean
+# arrival.
+proc sample_clock_pins {registers} {
+  set pins {}
+  set index 0
+  foreach register $registers {
+    if {$index % 10 == 0} {
+      lappend pins [$register findITerm CLK]
+    }
+    incr index
   }
-  set sram_chain {}
-  set input [$port_buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  set net $clock_net
-  set stage 0
-  foreach master $masters {
-    set buffer [new_buffer $master sram_clk_delay_$stage $port_x [expr {$port_y + ($stage + 1) * round(0.27 * $dbu)}]]
-    [$buffer findITerm A] connect $net
-    set net [new_net sram_clk_delay_net_$stage CLOCK]
-    [$buffer findITerm Y] connect $net
-    lappend sram_chain $buffer
-    incr stage
-  }
-  $input connect $net
-  estimate_parasitics -placement
-  return [expr {$::register_fast - [sram_mean fast]}]
+  return $pins
 }
 
-# A chain ahead of the register tree's root, stacked below the port, makes
-# the lead larger where the branch alone leaves it short.
-set register_chain {}
-proc register_delay_chain {stages} {
-  global block dbu register_chain register_roots clock_net port_x port_y register_buffer
-  foreach inst $register_chain {
-    set net [[$inst findITerm Y] getNet]
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# A tree buffer whose output drives nothing is removed, and so on upward.
+proc remove_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![is_repeater $inst]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+    set net $input
   }
-  set register_chain {}
-  set net $clock_net
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [new_buffer $register_buffer clk_register_delay_$stage $port_x [expr {$port_y - ($stage + 1) * round(0.27 * $dbu)}]]
-    [$buffer findITerm A] connect $net
-    set net [new_net clk_register_delay_net_$stage CLOCK]
-    [$buffer findITerm Y] connect $net
-    lappend register_chain $buffer
-  }
-  foreach iterm $register_roots {
-    if {[$iterm getNet] ne $net} {
-      $iterm disconnect
-      $iterm connect $net
+}
+
+# FIND THE BRANCHES
+set tree [tree_nets $clock_net]
+set branches {}
+set claimed {}
+foreach iterm $sram_pins {
+  set sram [$iterm getInst]
+  set sinks {}
+  set registers {}
+  dict for {register direct} [own_registers $sram 4] {
+    set sink [tree_sink $register $tree]
+    if {$sink eq "" || [dict exists $claimed [$sink getName]]} {
+      continue
+    }
+    set gated [is_clock_gate [$sink getInst]]
+    if {!$gated && !$direct} {
+      continue
+    }
+    lappend registers $register
+    if {[lsearch -exact $sinks $sink] < 0} {
+      lappend sinks $sink
     }
   }
-  estimate_parasitics -placement
-  set ::register_fast [register_latency clk fast]
-  return [expr {$::register_fast - [sram_mean fast]}]
+  foreach sink $sinks {
+    dict set claimed [$sink getName] [$sram getName]
+  }
+  if {[llength $sinks] == 0} {
+    error "no registers of [$sram getName] found on the clock tree"
+  }
+  set gates [lmap sink $sinks {expr {[is_clock_gate [$sink getInst]] ? $sink : [continue]}}]
+  set flops [lmap sink $sinks {expr {[is_clock_gate [$sink getInst]] ? [continue] : $sink}}]
+  dict set branches [$sram getName] [list $iterm $gates $flops $registers]
+  puts [format "CTS SRAM branch of %s: %d clock gates, %d ungated registers, %d registers in all" \
+    [$sram getName] [llength $gates] [llength $flops] [llength $registers]]
 }
 
-# TEMPLATE SRAM
-# Its run starts as long as a bank's path below the root and then gets the
-# stages that bring it to the banks' mean arrival.
-proc template_run {count} {
-  global block root_net root_x root_y other_pins sram_buffer
+# BUILD THE BRANCHES
+# A tap buffer takes the place of the leaf buffer that drove most of the
+# SRAM's clock gates, on the same net above it, and drives the SRAM and the
+# branch buffer. The branch buffer stands at the centre of the gates, the
+# tap between it and the SRAM's clock pin, and the chain for the ungated
+# registers at their centre.
+proc tap_of {sinks} {
+  set counts {}
+  foreach sink $sinks {
+    dict incr counts [[$sink getNet] getName]
+  }
+  set home [[lindex $sinks 0] getNet]
+  foreach sink $sinks {
+    if {[dict get $counts [[$sink getNet] getName]] > [dict get $counts [$home getName]]} {
+      set home [$sink getNet]
+    }
+  }
+  set driver [driver_of $home]
+  if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+    return [list $home $home]
+  }
+  return [list $home [[[$driver getInst] findITerm A] getNet]]
+}
+
+proc build_chain {name stages} {
+  global branches sram_match_buffer block
+  lassign [dict get $branches $name] sram_pin gates flops registers branch_net
+  set prefix [string map {sram_branch_net sram_match} [$branch_net getName]]
   foreach inst [$block getInsts] {
-    if {[string match sram_clk_template_* [$inst getName]]} {
+    if {[string match ${prefix}_* [$inst getName]]} {
       set net [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
     }
   }
-  foreach iterm $other_pins {
-    set box [$iterm getBBox]
-    lassign [repeater_run $root_x $root_y [$box xMin] [$box yMin] $count $sram_buffer sram_clk_template CLOCK] \
-      first last
-    $first connect $root_net
-    $iterm connect $last
+  lassign [centre_of $flops] x y
+  set net $branch_net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [new_buffer $sram_match_buffer ${prefix}_$stage $x [expr {$y + $stage * round(0.27 * $::dbu)}]]
+    [$buffer findITerm A] connect $net
+    set net [new_net ${prefix}_net_$stage CLOCK]
+    [$buffer findITerm Y] connect $net
   }
-  estimate_parasitics -placement
-}
-
-proc mean_arrival {pins corner} {
-  set sum 0.0
-  foreach iterm $pins {
-    set sum [expr {$sum + [clock_arrival [get_pins [$iterm getName]] clk $corner]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-set bank_depth 0
-set net [[lindex $bank_pins 0] getNet]
-while {$net ne $root_net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [[[$iterm getInst] findITerm A] getNet]
+  foreach sink $flops {
+    if {[$sink getNet] ne "NULL"} {
+      $sink disconnect
     }
-  }
-  incr bank_depth
-}
-if {[llength $other_pins] > 0} {
-  template_run $bank_depth
-  set root_arrival [clock_arrival [get_pins [$root_input getName]] clk fast]
-  set template_arrival [mean_arrival $other_pins fast]
-  set stage_delay [expr {($template_arrival - $root_arrival) / $bank_depth}]
-  set extra [expr {max(0, round(([mean_arrival $bank_pins fast] - $template_arrival) / $stage_delay))}]
-  template_run [expr {$bank_depth + $extra}]
-  puts [format "CTS SRAM branch: banks %d buffers below the root, template %d" $bank_depth [expr {$bank_depth + $extra}]]
-}
-
-# CALIBRATION
-# The lead is set at FF, where the SRAM inputs need 50 ps of hold. The
-# derates (5 % early and late) and a common path of the port alone take
-# about 20 ps of it off at the hold check: a lead of 52 ps at this estimate
-# left 2,000 SRAM inputs within 15 ps of the hold margin, and one of 66 ps
-# cleared them, at the cost of some misses on the SRAMs' read data. A
-# larger lead moves more of those. Register stages (SLVT buffers
-# of about 13 ps) come first while the lead is short. The SRAM chain then
-# takes up to three stages from a ladder of buffers whose delays, measured
-# one by one, differ by a few ps, and the chain that comes closest above
-# the target is kept. The SRAMs' read data bounds the lead from above: their
-# clock-to-output is one typical figure at every corner while the lead grows
-# by 1.6 from FF to SS, and a target of 80 ps put hold cells on every
-# read-data register at SS. At 64 ps the routed lead came to 43.1 ps on
-# sign-off's extraction, under the 45 ps that the plan asks for, so the
-# target is 70 ps.
-set sram_lead 70.0
-set register_buffer BUFx4_ASAP7_75t_SL
-set ladder {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set register_fast [register_latency clk fast]
-set lead_bare [sram_delay_chain {}]
-set register_stages 0
-set lead_base $lead_bare
-while {$lead_base < $sram_lead && $register_stages < 8} {
-  incr register_stages
-  set lead_base [register_delay_chain $register_stages]
-}
-set step {}
-foreach master $ladder {
-  dict set step $master [expr {$lead_base - [sram_delay_chain [list $master]]}]
-}
-
-# Chains of up to three stages, by the lead that the steps predict.
-set chains [list [list {} $lead_base]]
-foreach first $ladder {
-  lappend chains [list [list $first] [expr {$lead_base - [dict get $step $first]}]]
-  foreach second [lrange $ladder [lsearch $ladder $first] end] {
-    set two [expr {$lead_base - [dict get $step $first] - [dict get $step $second]}]
-    lappend chains [list [list $first $second] $two]
-    foreach third [lrange $ladder [lsearch $ladder $second] end] {
-      lappend chains [list [list $first $second $third] [expr {$two - [dict get $step $third]}]]
-    }
+    $sink connect $net
   }
 }
-set chain {}
-foreach candidate [lsort -real -index 1 $chains] {
-  lassign $candidate masters predicted
-  if {$predicted < $sram_lead} {
+
+# The template SRAM's own registers are its patch registers, whose data
+# comes straight from the banks' weight columns. A branch buffer ahead of
+# their gate cost 1,252 hold cells there at the tree stage, so that SRAM's
+# tap stands beside the leaf buffer of its gate, which stays as it is, and
+# the SRAM leads its registers by the gate and the tree below it.
+set branch_index 0
+set old_nets {}
+set stages {}
+dict for {name branch} $branches {
+  lassign $branch sram_pin gates flops registers
+  set sinks [expr {[llength $gates] > 0 ? $gates : $flops}]
+  lassign [tap_of $sinks] home parent
+  set branched [expr {[[[$sram_pin getInst] getMaster] getName] eq "fakeram7_256x256"}]
+  if {$branched} {
+    lassign [centre_of $sinks] x y
+  } else {
+    lassign [[[driver_of $home] getInst] getLocation] x y
+  }
+  set pin_box [$sram_pin getBBox]
+  set tap_buffer [new_buffer $sram_tap_buffer sram_tap_$branch_index $x [expr {($y + [$pin_box yMin]) / 2}]]
+  [$tap_buffer findITerm A] connect $parent
+  set tap [new_net sram_tap_net_$branch_index CLOCK]
+  [$tap_buffer findITerm Y] connect $tap
+  $sram_pin connect $tap
+  if {!$branched} {
+    dict set branches $name [list $sram_pin $gates $flops $registers $home $tap]
+    incr branch_index
     continue
   }
-  if {[sram_delay_chain $masters] >= $sram_lead} {
-    set chain $masters
+  foreach sink [concat $gates $flops] {
+    lappend old_nets [$sink getNet]
+  }
+  set branch_buffer [new_buffer $sram_branch_buffer sram_branch_$branch_index $x $y]
+  [$branch_buffer findITerm A] connect $tap
+  set branch_net [new_net sram_branch_net_$branch_index CLOCK]
+  [$branch_buffer findITerm Y] connect $branch_net
+  foreach sink $gates {
+    $sink disconnect
+    $sink connect $branch_net
+  }
+  dict set branches $name [list $sram_pin $gates $flops $registers $branch_net $tap]
+  if {[llength $flops] > 0} {
+    dict set stages $name 2
+    build_chain $name 2
+  }
+  incr branch_index
+}
+foreach net [lsort -unique $old_nets] {
+  remove_idle_buffers $net
+}
+
+# MATCH
+# Each chain takes the stages that bring its ungated registers nearest the
+# gated ones at FF on the placement estimate.
+for {set round 0} {$round < 4 && [dict size $stages] > 0} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {name count} $stages {
+    lassign [dict get $branches $name] sram_pin gates flops registers
+    set ungated_pins $flops
+    set gated {}
+    foreach register $registers {
+      if {[lsearch -exact $ungated_pins [$register findITerm CLK]] < 0} {
+        lappend gated $register
+      }
+    }
+    set step [expr {[mean_fast_arrival [sample_clock_pins $gated]] - [mean_fast_arrival $ungated_pins]}]
+    puts [format "CTS SRAM branch %s: chain of %d leaves the ungated registers %.1f ps ahead" $name $count $step]
+    if {$step > 8.0 && $count < 6} {
+      dict incr stages $name
+    } elseif {$step < -8.0 && $count > 1} {
+      dict incr stages $name -1
+    } else {
+      continue
+    }
+    build_chain $name [dict get $stages $name]
+    incr changed
+  }
+  if {$changed == 0} {
     break
   }
 }
-set lead [sram_delay_chain $chain]
-puts [format "CTS SRAM branch: lead at FF %.1f ps bare, %d stages ahead of the registers, SRAM chain {%s}, lead %.1f ps against %.1f" \
-  $lead_bare $register_stages $chain $lead $sram_lead]
-foreach iterm $sram_pins {
-  puts [format "CTS %s arrival at FF %.1f ps, at SS %.1f ps" [[$iterm getInst] getName] \
-    [clock_arrival [get_pins [$iterm getName]] clk fast] [clock_arrival [get_pins [$iterm getName]] clk slow]]
+estimate_parasitics -placement
+
+# OFFSETS
+# Each SRAM's lead over the mean of its own registers, at both corners,
+# once the tree stands.
+proc report_sram_offsets {} {
+  dict for {name branch} $::branches {
+    lassign $branch sram_pin gates flops registers branch_net tap
+    set pins [sample_clock_pins $registers]
+    set figures {}
+    foreach corner {fast slow} {
+      set sum 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival [get_pins [$pin getName]] clk $corner]}]
+      }
+      lappend figures [expr {$sum / [llength $pins] - [clock_arrival [get_pins [$sram_pin getName]] clk $corner]}]
+    }
+    puts [format "CTS SRAM %s on %s leads its registers by %.1f ps at FF and %.1f ps at SS" $name \
+      [$tap getName] {*}$figures]
+  }
 }
+report_sram_offsets

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir clock_buffer_tree.tcl]
-source [file join $flow_dir scan_hold_cells.tcl]
+source [file join $flow_dir hold_cells.tcl]
 open_stage_corners 6_place
 
 set block [ord::get_db_block]
@@ -24,8 +24,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SRAM CLOCK PINS
 # The tree builder would put the nine SRAMs on a macro tree of their own,
-# clocked far from the registers. Their pins come off clk here and get a
-# branch of their own from the port after the register tree is built.
+# clocked far from the registers. Their pins come off clk here and tap the
+# register tree above their own registers once it is built.
 set clock_net [$block findNet clk]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -120,19 +120,6 @@ report_cts -out_file $reports/cts.rpt
 
 foreach name {wns tns worst_slack worst_hold hold_tns} {
   puts "CTS $name [string trim [exec cat $reports/cts_$name.rpt]]"
-}
-
-# SRAM OFFSETS
-# The SRAM clock pin's arrival against the registers' mean, at each corner.
-foreach corner {slow fast} {
-  set mean [register_latency clk $corner]
-  set offsets {}
-  foreach iterm $sram_pins {
-    set arrival [clock_arrival [get_pins [$iterm getName]] clk $corner]
-    lappend offsets [expr {$mean - $arrival}]
-  }
-  puts [format "CTS %s register latency %.1f ps, SRAM offset %.1f to %.1f ps" $corner $mean \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 puts "CTS cells added by hold repair: [llength $hold_cells] ([format_hold_counts [hold_cell_counts $hold_cells]])"

@@ -35,7 +35,7 @@ proc limit_violations {} {
 # HOLD CELLS BY STAGE
 # The tree stage lists its own hold cells, and the rest of those named hold
 # in the routed layout came from the repair on global routes.
-source [file join [file dirname [info script]] scan_hold_cells.tcl]
+source [file join [file dirname [info script]] hold_cells.tcl]
 set stream [open $reports/cts_hold_cells.txt]
 set tree_hold {}
 foreach name [split [string trim [read $stream]] \n] {
