@@ -50,14 +50,14 @@ PLACED_DEF := $(PNR_DIR)/6_place.def
 # router's own options from hooks.
 PNR_LATE := flow/corners.tcl $(PNR_SDC) $(wildcard constraints/*.sdc)
 $(eval $(call pnr_stage,7_cts,flow/cts.tcl,6_place,$(PNR_LATE) tools/hooks/cts_options.tcl \
-  flow/clock_buffer_tree.tcl flow/clock_sram.tcl flow/scan_reorder.tcl flow/scan_enable.tcl flow/scan_hold_cells.tcl))
+  flow/clock_buffer_tree.tcl flow/clock_sram.tcl flow/scan_reorder.tcl flow/scan_enable.tcl flow/hold_cells.tcl))
 $(eval $(call pnr_stage,8_route,flow/route.tcl,7_cts,$(PNR_LATE)))
 # The ECO and the checks time the routed layout on parasitics extracted in OpenROAD, as
 # sign-off's are: the router's own extraction read clock nets up to 10% off.
 PNR_EXTRACT_TOOL ?= openroad
 pnr_extract = EXTRACT_STAGE=$(1) $(PNR_EXTRACT_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/extract.tcl \
   > $(PNR_DIR)/$(1)_extract.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)_extract.log; exit 1; }
-$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE) flow/scan_hold_cells.tcl flow/extract.tcl,\
+$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE) flow/hold_cells.tcl flow/extract.tcl,\
   $(call pnr_extract,8_route)))
 $(eval $(call pnr_stage,final,flow/final.tcl,9_eco,$(PNR_LATE) flow/extract.tcl,,\
   $(call pnr_extract,final) && cp $(PNR_DIR)/final_extracted.spef $(PNR_DIR)/final.spef))
