@@ -62,9 +62,12 @@ check-slices:
 	python3 checks/slices.py $(CHECK_DEF) --sites $(CHECK_SLICES)
 
 # CLOCKS
+# The window of each SRAM's clock against its own registers, from the plan's derivation.
+SRAM_WINDOW := --window FF:16:179 --window SS:-22:176
+
 check-sram-clock:
 	python3 checks/clock_checks.py sram_clock $(CHECK_CLOCK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF))
+	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF)) $(SRAM_WINDOW)
 
 check-clock-tree:
 	python3 checks/clock_checks.py clock_tree $(CHECK_CLOCK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
@@ -117,10 +120,10 @@ checks-bad: $(CELL_MODELS)
 	@python3 checks/bad_inputs.py move-slice $(CHECK_BAD_DEF) $(CHECK_SLICES) $(BAD_DIR)/moved_slice.def
 	@$(call expect_fail,slices,1 beyond it,\
 	  python3 checks/slices.py $(BAD_DIR)/moved_slice.def --sites $(CHECK_SLICES))
-	@python3 checks/bad_inputs.py reclock $(CHECK_CTS_DEF) $(BAD_DIR)/srams_on_leaves.def nearest $(BAD_SRAMS)
-	@$(call expect_fail,sram_clock,leads the registers,\
-	  python3 checks/clock_checks.py sram_clock $(BAD_DIR)/srams_on_leaves.def --sdc $(CHECK_SDC) \
-	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/srams_on_leaves)
+	@python3 checks/bad_inputs.py reclock $(CHECK_CTS_DEF) $(BAD_DIR)/srams_on_root.def root $(BAD_SRAMS)
+	@$(call expect_fail,sram_clock,outside the window,\
+	  python3 checks/clock_checks.py sram_clock $(BAD_DIR)/srams_on_root.def --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/srams_on_root $(SRAM_WINDOW))
 	@python3 checks/bad_inputs.py reclock $(CHECK_CTS_DEF) $(BAD_DIR)/early_port_register.def root \
 	  '$(BAD_PORT_REGISTER)'
 	@$(call expect_fail,clock_tree,port registers of clk beyond,\
@@ -130,3 +133,13 @@ checks-bad: $(CELL_MODELS)
 	  python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners SS --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/views --delay-clock-arcs 20)
 	@echo "checks-bad: every check failed on its bad input"
+
+# POWER BY GROUP
+# Sign-off's power at the workload split by group, from the whole run's table of instances.
+POWER_INSTANCES ?= $(BUILD)/signoff-full/power/instances.tsv
+.PHONY: power-groups
+power-groups:
+	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(FINAL_DEF) \
+	  --limits signoff/lupus_eft.limits.toml \
+	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(dir $(POWER_INSTANCES))../report.json)

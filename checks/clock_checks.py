@@ -57,7 +57,7 @@ def make_reports(check, args, corners):
 
 
 def read_report(check, path):
-    report = {"clocks": {}, "sinks": [], "ports": {}, "hold": [], "corner": None}
+    report = {"clocks": {}, "sinks": [], "ports": {}, "hold": [], "own": {}, "hold_cells": {}, "corner": None}
     ended = False
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -74,6 +74,12 @@ def read_report(check, path):
                     report["ports"].setdefault(fields[2].replace("\\", ""), set()).add(fields[1])
                 elif fields[0] == "HOLD":
                     report["hold"].append((fields[1], float(fields[2]), int(fields[3]), int(fields[4])))
+                elif fields[0] == "OWN":
+                    sram, side, pin = fields[1:4]
+                    report["own"].setdefault(sram.replace("\\", ""), {}).setdefault(side, []).append(
+                        pin.replace("\\", ""))
+                elif fields[0] == "HOLDCELL":
+                    report["hold_cells"][fields[1]] = fields[2]
                 elif fields[0] == "END":
                     ended = True
                 else:
@@ -106,50 +112,70 @@ def instance_of(pin):
 # SRAM CLOCK
 def sram_clock(args):
     check = "sram_clock"
-    # SS is timed alongside, so the clock tree check finds both corners ready.
-    report = read_report(check, make_reports(check, args, ["FF", "SS"])["FF"])
+    paths = make_reports(check, args, ["FF", "SS"])
+    windows = {}
+    for text in args.window:
+        try:
+            corner, low, high = text.split(":")
+            windows[corner] = (float(low), float(high))
+        except ValueError:
+            fail(check, f"cannot read window {text}")
     problems = []
-    offsets = []
-    for clock in report["clocks"]:
-        srams = [(pin, report["arrival"][pin]) for name, kind, pin, *_ in report["sinks"]
-                 if name == clock and kind == "SRAM"]
+    summary = []
+    for corner in ("FF", "SS"):
+        if corner not in windows:
+            fail(check, f"no window given for {corner}")
+        low, high = windows[corner]
+        report = read_report(check, paths[corner])
+        srams = {instance_of(pin): pin for clock, kind, pin, *_ in report["sinks"] if clock == "clk" and kind == "SRAM"}
         if not srams:
-            continue
-        mean, count = register_mean(report, clock)
-        print(f"{check}: {clock} at FF: mean register clock arrival {mean:.1f} ps over {count} registers")
-        # The offset counts how far the SRAM clock runs ahead of the registers, which widens
-        # hold at the SRAM inputs and gives the read path its time.
-        for pin, arrival in sorted(srams):
-            offset = mean - arrival
-            offsets.append(offset)
-            print(f"{check}: {instance_of(pin)} clock arrival {arrival:.1f} ps, lead {offset:.1f} ps")
-            if offset < args.offset:
-                problems.append(f"{instance_of(pin)} leads the registers' mean by {offset:.1f} ps only")
+            fail(check, f"no SRAM clock pins at {corner}")
+        offsets = []
+        for sram, pin in sorted(srams.items()):
+            sram_arrival = report["arrival"][pin]
+            sides = report["own"].get(sram, {})
+            figures = []
+            for side in ("launch", "capture"):
+                registers = sides.get(side, [])
+                missing = [name for name in registers if name not in report["arrival"]]
+                if not registers or missing:
+                    fail(check, f"{sram} has {len(registers)} {side} registers at {corner}, "
+                                f"{len(missing)} of them without a clock arrival")
+                leads = [report["arrival"][name] - sram_arrival for name in registers]
+                mean = statistics.fmean(leads)
+                offsets.append(mean)
+                figures.append(f"{side} {len(leads)} registers {mean:.1f} ps ({min(leads):.1f} to {max(leads):.1f})")
+                if not low <= mean <= high:
+                    problems.append(f"{sram} at {corner}: offset to its {side} registers {mean:.1f} ps, "
+                                    f"outside the window {low:.0f} to {high:.0f} ps")
+            print(f"{check}: {sram} at {corner}: clock arrival {sram_arrival:.1f} ps, leads its "
+                  + ", ".join(figures))
+        summary.append(f"{min(offsets):.1f} to {max(offsets):.1f} ps at {corner} (window {low:.0f} to {high:.0f})")
 
+    report = read_report(check, paths["FF"])
     constrained = [entry for entry in report["hold"] if math.isfinite(entry[1]) and abs(entry[1]) < 1e20]
     if not report["hold"]:
         fail(check, "no SRAM input pins in the report")
-    worst = min(constrained, key=lambda entry: entry[1]) if constrained else None
+    if not constrained:
+        problems.append("no SRAM input has a hold check")
     negative = [entry for entry in constrained if entry[1] < 0.0]
     for pin, slack, _, _ in sorted(negative, key=lambda entry: entry[1])[:10]:
         print(f"{check}: hold slack {slack:.1f} ps at {pin}")
     if negative:
-        problems.append(f"{len(negative)} SRAM inputs with negative hold slack")
-    buffers = sum(entry[2] for entry in report["hold"])
-    named = sum(entry[3] for entry in report["hold"])
-    deepest = max(report["hold"], key=lambda entry: entry[2])
-    unconstrained = len(report["hold"]) - len(constrained)
+        problems.append(f"{len(negative)} SRAM inputs with negative hold slack at FF")
+    worst = min(constrained, key=lambda entry: entry[1]) if constrained else None
 
-    if worst:
-        hold = f"hold slack at {len(constrained)} SRAM inputs worst {worst[1]:.1f} ps at {worst[0]}"
-    else:
-        hold = "no SRAM input with a hold check"
-    figures = (f"SRAM clock lead over the registers' mean at FF {min(offsets):.1f} ps at least (limit {args.offset:.0f}); "
-               f"{hold} "
-               f"({unconstrained} unconstrained); {buffers} buffers and delay cells on SRAM inputs, {named} of them "
-               f"hold cells, at most {deepest[2]} on one input; {report['parasitics']} parasitics from {args.design}")
-    if not constrained:
-        problems.append("no SRAM input has a hold check")
+    classes = {}
+    for kind in report["hold_cells"].values():
+        classes[kind] = classes.get(kind, 0) + 1
+    counted = ", ".join(f"{kind.replace('_', ' ')} {classes.get(kind, 0)}"
+                        for kind in ("scan", "sram_input", "read_data", "input_port", "register"))
+    print(f"{check}: hold cells by the end they serve: {counted}, total {len(report['hold_cells'])}")
+
+    hold = f"worst hold at {len(constrained)} SRAM inputs {worst[1]:.1f} ps at {worst[0]}" if worst else "no hold check"
+    figures = (f"SRAM offset to the mean of its own registers {'; '.join(summary)}; {hold} at FF; "
+               f"hold cells serving SRAM inputs {classes.get('sram_input', 0)}; "
+               f"{report['parasitics']} parasitics from {args.design}")
     for problem in problems:
         print(f"{check}: {problem}")
     if problems:
@@ -223,7 +249,8 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--offset", type=float, default=45.0, help="least lead of the SRAM clock in ps")
+    parser.add_argument("--window", action="append", default=[],
+                        help="CORNER:LOW:HIGH, the SRAM clock's lead over its own registers in ps")
     parser.add_argument("--percent", type=float, default=5.0, help="port register limit, percent of the period")
     parser.add_argument("--absolute", type=float, default=30.0, help="port register limit in ps")
     parser.add_argument("--timeout", type=int, default=1500)

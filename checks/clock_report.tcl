@@ -59,23 +59,16 @@ foreach clock [all_clocks] {
   }
 }
 
-# PORT REGISTERS
-# The first flops behind every input and the last flops ahead of every output, found through
-# buffers, inverters and any other logic within a few levels. The clocks, scan_en (which reaches
-# every flop) and rst_n (timed without clock latency) are left out.
-set skipped {clk ring_clk scan_en rst_n}
-set block [ord::get_db_block]
+# REGISTERS NEAR A NET
+# Flops reached from the given nets through buffers, inverters and any other
+# logic within eight cells, forward to their inputs or back to their outputs.
+# SRAMs end the search.
 proc is_flop {master} {
   return [regexp {^(SDFH|DFF)} $master]
 }
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  set start [$bterm getNet]
-  if {$port in $skipped || $start eq "NULL"} {
-    continue
-  }
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  set pending [list [list $start 0]]
+
+proc registers_near {nets forward} {
+  set pending [lmap net $nets {list $net 0}]
   set seen {}
   set found {}
   while {[llength $pending] > 0} {
@@ -100,13 +93,28 @@ foreach bterm [$block getBTerms] {
       }
       foreach other [$inst getITerms] {
         set next [$other getNet]
-        if {$next ne "NULL" && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
+        if {$next ne "NULL" && [$other getSigType] ni {POWER GROUND}
+            && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
           lappend pending [list $next [expr {$depth + 1}]]
         }
       }
     }
   }
-  foreach name [dict keys $found] {
+  return [dict keys $found]
+}
+
+# PORT REGISTERS
+# The first flops behind every input and the last flops ahead of every output. The clocks,
+# scan_en (which reaches every flop) and rst_n (timed without clock latency) are left out.
+set skipped {clk ring_clk scan_en rst_n}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set start [$bterm getNet]
+  if {$port in $skipped || $start eq "NULL"} {
+    continue
+  }
+  foreach name [registers_near [list $start] [expr {[$bterm getIoType] eq "INPUT"}]] {
     puts $out "PORT $port $name"
   }
 }
@@ -155,6 +163,34 @@ foreach inst [$block getInsts] {
       }
     }
     puts $out "HOLD $pin_name $slack $buffers $named"
+  }
+}
+# OWN REGISTERS OF EACH SRAM
+# Those whose outputs reach its inputs, and those that its read data reaches.
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach {side forward} {launch 0 capture 1} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"
+          && [$iterm getSigType] ni {POWER GROUND} && [$iterm isOutputSignal] == $forward} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    foreach name [registers_near $nets $forward] {
+      puts $out "OWN [$inst getName] $side $name/CLK"
+    }
+  }
+}
+
+# HOLD CELLS
+# Every hold cell of the layout with its class, as the flow counts them.
+source [file join [file dirname [info script]] .. flow hold_cells.tcl]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    puts $out "HOLDCELL [$inst getName] [hold_cell_class $inst]"
   }
 }
 puts $out "END"

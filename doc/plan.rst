@@ -121,11 +121,11 @@ Clock         Period (func)  Period (shift)  Reaches
 ============  =============  ==============  ================================================
 
 The clocks are asynchronous to each other. ``clk`` enters at the west edge and feeds
-one tree. The SRAM clock pins hang on an early branch along the north band, which
-lies right above the macros' clock pins, at least 45 ps ahead of the registers at FF
-and about 80 ps at SS. Each SRAM input keeps room for two hold cells in the channel,
-because an offset built of buffers shrinks at FF. Clock gates in
-``lupus_clock_gate`` switch the read-data, window, score and template registers.
+one tree. Each SRAM hangs on that tree one level above the registers that it talks
+to, so that it leads them by a fixed offset and shares the clock path down to its
+tap with them (see "SRAM clock window" below). Each SRAM input keeps room for two
+hold cells in the channel. Clock gates in ``lupus_clock_gate`` switch the read-data,
+window, score and template registers.
 
 ``lupus_reset_sync`` samples ``rst_n`` in two stages on ``clk``, for assertion and
 release alike, because an asynchronous assertion would move ``ev_ready`` and
@@ -267,22 +267,46 @@ straight down the channel.
 The farthest bank is about 280 um from the hub by Manhattan distance, about 180 ps
 buffered at SS, which is one registered hop.
 
-SRAM clock offset. At FF the input hold margin at an SRAM pin is the offset plus the
-derated clock-to-QN of ``SDFH`` (43 x 0.95 = 41 ps), less the derated SRAM hold
-(50 x 1.1 = 55 ps) and 8 ps uncertainty, that is offset minus 22 ps. A 50 ps offset of
-buffers at SS is about 28 ps at FF, which leaves 6 ps and fails on early leaves. We
-ask for at least 45 ps at FF, which gives 23 ps, and the same buffers give about
-80 ps at SS. At SS the offset costs the paths into the SRAM 80 ps
-(1,000 - 80 - 55 - 30 = 835 ps remain) and gives it back to the read path.
+SRAM clock window. An SRAM's clock pin must sit early against the registers that
+launch into it, for the 50 ps input hold, and not so early against the registers that
+capture its read data that its one typical clock-to-output (218 ps, 196.2 ps with the
+early derate of 0.9) arrives before their hold. Let ``D`` be the SRAM's lead over such
+a register, ``q`` the early delay from the launching register's clock pin to the SRAM
+pin (clock-to-QN of ``SDFHx1``, one ``INVx1`` and the wire), ``h`` the capturing
+register's hold time, and ``n`` the clock path below the common tap, on both sides
+together. Pessimism removal takes the derates off the common path, so the 5% early and
+late derates act on ``n`` alone:
 
-The layout sets the offset against the registers' mean at FF, on a branch of its own
-from the clock port, and aims at 64 ps (about 110 ps at SS). The derates of both clock
-paths, which share only the port, take about 20 ps of it at the hold check, and the
-bank's channel registers, which launch into the SRAM, run up to 45 ps ahead of the mean,
-so hold cells make up the rest at the SRAM inputs. The offset is bounded from above by
-the read data: the SRAM's clock-to-output is one typical figure (218 ps) at every corner,
-while the offset grows by about 1.7 from FF to SS, and 80 ps at FF put hold cells on
-every read-data register at SS.
+* SRAM input hold: ``D >= 50 + 8 - q + 0.05 n``.
+* Read data hold: ``D <= 196.2 - h - 8 - 0.05 n``.
+* The setup checks bound ``D`` only far outside this range (by about 800 ps at the
+  SRAM inputs and 700 ps on the read data at SS).
+
+On the routed layout route-branch-a (bank 3, sign-off's extraction) ``q`` is 46.0 ps at
+FF and 86.5 ps at SS, ``h`` is 5.0 and 5.4 ps, and ``n`` is about 86 ps at FF and
+135 ps at SS. That gives the window of the SRAM's lead over its own registers:
+
+======  ===========  ===========
+Corner  Least lead   Most lead
+======  ===========  ===========
+FF      16 ps        179 ps
+SS      -22 ps       176 ps
+======  ===========  ===========
+
+The offset is built of buffers, a clock gate and the tree below it, whose delays
+grow by about 1.8 from FF to SS, while the SRAM's clock-to-output stays the same. So
+the FF bound sets the least offset and the SS bound the most, and an offset of
+buffers fits both corners from 16 to 98 ps at FF (29 to 176 ps at SS). Its middle is
+57 ps at FF, which is about 103 ps at SS. We build it as one branch buffer, the
+bank's clock gate and the two levels of the gated tree below it, and a chain of the
+same delay for the ungated address and control registers. The common path covers
+everything above the tap, about 170 ps at FF, so the derates cost about 4 ps where
+they cost about 20 ps on the separate branch of release 1.0.
+
+The template SRAM's registers are its patch registers, whose data come straight from
+the banks' weight columns. A branch buffer ahead of their gate would delay them
+against those sources, so the template SRAM taps beside the leaf buffer of its gate
+instead, and leads by the gate and the tree below it, about 45 ps at FF.
 
 Report FIFO depth. An event holds its reservation from acceptance to ``T + 7`` at
 the latest, 27 cycles, so at most six events hold one at a time. The acceptance test
