@@ -123,14 +123,20 @@ model:
 # (with the hand-off views that one of them reads) run beside the whole run on a few cores
 # and print their log at the end. SIGNOFF_FLAGS=--record writes the run's main figures to
 # runs/signoff.csv.
+# Both runs start in sessions of their own, so that a stop reaches every tool under them:
+# an interrupt, a kill of make (which passes TERM on to this shell) or a time-out ends both
+# groups before the recipe exits. Neither is left writing into the build folder.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 11
 signoff: $(FINAL_DEF) $(BUILD)/pnr/final.gds
-	status=0; start=$$(date +%s); \
-	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full || status=1; \
+	status=0; start=$$(date +%s); checks=; run=; \
+	stop() { for group in $$checks $$run; do kill -TERM -- -$$group 2>/dev/null; done; wait; }; \
+	trap stop EXIT; trap 'exit 130' INT; trap 'exit 143' TERM; trap 'exit 129' HUP; \
+	setsid $(MAKE) --no-print-directory checks < /dev/null > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	setsid $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full < /dev/null & run=$$!; \
+	wait $$run || status=1; run=; \
 	echo "signoff: whole run ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	wait $$checks || status=1; \
+	wait $$checks || status=1; checks=; \
 	cat $(BUILD)/checks.log; \
 	echo "signoff: whole run and own checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
