@@ -19,7 +19,7 @@ CLOCK_WORK = $(CHECK_DIR)/clock/$(basename $(notdir $(1)))
 CELL_MODELS := $(CHECK_DIR)/models/cells.v
 
 CHECK_TARGETS := check-scan-shift check-xprop check-slvt-share check-utilization check-slices \
-  check-sram-clock check-clock-tree check-views
+  check-sram-clock check-clock-tree check-scan-enable check-views
 .PHONY: checks checks-bad $(CHECK_TARGETS)
 
 # Every check runs even when an earlier one failed, and the last line counts them.
@@ -69,6 +69,18 @@ check-sram-clock:
 check-clock-tree:
 	python3 checks/clock_checks.py clock_tree $(CHECK_CLOCK_DEF) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
 	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF))
+
+# SCAN ENABLE
+# The tester drives scan_en as the scan ports in shift: from the clock's mean register arrival
+# up to 4 ns after it, in the 10 ns shift cycle (constraints/scan_shift.sdc). The tree must
+# take a change anywhere in that range, and leave time for one in every cycle of the
+# functional clock. It is measured on the routed layout with the sign-off extraction alone.
+SCAN_ENABLE_SHIFT_PERIOD := 10000
+SCAN_ENABLE_OUTSIDE := 4000
+check-scan-enable:
+	python3 checks/scan_enable.py $(CHECK_DEF) --spef $(CHECK_DEF:.def=.spef) --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --shift-period $(SCAN_ENABLE_SHIFT_PERIOD) --outside $(SCAN_ENABLE_OUTSIDE) \
+	  --work $(CHECK_DIR)/scan_enable/$(basename $(notdir $(CHECK_DEF)))
 
 # HAND-OFF VIEWS
 # The Liberty view in a wrapper against the routed block, each at SS and FF. make views writes
