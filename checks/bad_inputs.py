@@ -168,15 +168,58 @@ def reclock(source, target, onto, *pins):
         stream.write(text[:start] + nets + text[end:])
 
 
+# LAYOUT WITH THE SCAN_EN LEAVES OF ONE TOP BUFFER MERGED
+# Every scan enable pin under the top buffer with the most leaves moves onto the first of its
+# leaf nets, so one BUFx4 drives them all and the others drive nothing.
+def merge_scan_enable_leaves(source, target):
+    with open(source) as stream:
+        text = stream.read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    nets = {}
+    for match in re.finditer(r"\n\s*- (scan_en\S*)(.*?);", text[start:end], re.S):
+        nets[match.group(1)] = (match.start(2) + start, match.end(2) + start,
+                                re.findall(r"\( (\S+) (\S+) \)", match.group(2)))
+    driven = {}
+    for name, (_, _, pins) in nets.items():
+        for instance, pin in pins:
+            if pin == "Y":
+                driven[instance] = name
+    tops = []
+    for name, (_, _, pins) in nets.items():
+        leaves = [driven[instance] for instance, pin in pins
+                  if pin == "A" and re.match(r"scan_en_tree_\d+_0_", instance) and instance in driven]
+        if leaves:
+            tops.append((-len(leaves), name, leaves))
+    if not tops:
+        stop(f"{source}: no scan_en top buffer with leaves")
+    _, top, leaves = min(tops)
+    moved = [pin for leaf in leaves[1:] for pin in nets[leaf][2] if pin[1] == "SE"]
+    edits = []
+    for leaf in leaves[1:]:
+        begin, finish, _ = nets[leaf]
+        edits.append((begin, finish, re.sub(r"\s*\( \S+ SE \)", "", text[begin:finish])))
+    begin, finish, _ = nets[leaves[0]]
+    segment = text[begin:finish]
+    last = [match.end() for match in re.finditer(r"\( \S+ \S+ \)", segment)][-1]
+    added = "".join(f" ( {instance} SE )" for instance, _ in moved)
+    edits.append((begin, finish, segment[:last] + added + segment[last:]))
+    for begin, finish, replacement in sorted(edits, reverse=True):
+        text = text[:begin] + replacement + text[finish:]
+    with open(target, "w") as stream:
+        stream.write(text)
+    print(f"bad_inputs: {len(moved)} scan enable pins of {len(leaves)} leaves under {top} moved onto {leaves[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swap-chain-list", "break-link", "drop-reset", "raise-slvt", "shrink-core",
-                                         "move-slice", "reclock"])
+                                         "move-slice", "reclock", "merge-scan-enable-leaves"])
     parser.add_argument("inputs", nargs="+")
     args = parser.parse_args()
     handlers = {"swap-chain-list": swap_chain_list, "break-link": break_link, "drop-reset": None,
                 "raise-slvt": raise_slvt, "shrink-core": shrink_core, "move-slice": move_slice,
-                "reclock": reclock}
+                "reclock": reclock, "merge-scan-enable-leaves": merge_scan_enable_leaves}
     if args.kind == "drop-reset":
         drop_reset(args.inputs[:-1], args.inputs[-1])
     else:

@@ -138,6 +138,11 @@ checks-bad: $(CELL_MODELS)
 	@$(call expect_fail,clock_tree,port registers of clk beyond,\
 	  python3 checks/clock_checks.py clock_tree $(BAD_DIR)/early_port_register.def --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/early_port_register)
+	@python3 checks/bad_inputs.py merge-scan-enable-leaves $(CHECK_CTS_DEF) $(BAD_DIR)/scan_enable_merged.def
+	@$(call expect_fail,scan_enable,no time left in the,\
+	  python3 checks/scan_enable.py $(BAD_DIR)/scan_enable_merged.def --sdc $(CHECK_SDC) --corners SS \
+	  --platform $(CHECK_PLATFORM) --shift-period $(SCAN_ENABLE_SHIFT_PERIOD) --outside $(SCAN_ENABLE_OUTSIDE) \
+	  --work $(BAD_DIR)/scan_enable_merged)
 	@$(call expect_fail,views,[0-9][0-9] figures at SS beyond 2 ps,\
 	  python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners SS --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/views --delay-clock-arcs 20)
