@@ -50,17 +50,18 @@ check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK)
 
 # HAND-OFF VIEWS
-# The views follow whatever final database, netlist and GDS stand in the layout folder, and are
-# written again only when the content of those or of their scripts changes. Each corner has a
-# session of the router for its Liberty and SPEF, from an SDC copy without the set_driving_cell
-# lines, which would count the port driver into every arc of the model, and a session of the
-# sign-off timer for each mode's standalone SDC.
+# The views follow whatever final database, netlist, SPEF and GDS stand in the layout folder, and
+# are written again only when the content of those or of their scripts changes. The kit has one
+# RC set, so every corner's SPEF is a copy of the final layout's OpenROAD extraction, which
+# sign-off reads too. Each corner has a session of the router for its Liberty, from an SDC copy
+# without the set_driving_cell lines, which would count the port driver into every arc of the
+# model, and a session of the sign-off timer for each mode's standalone SDC.
 VIEW_TIMER ?= sta
 VIEW_DIR := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_SOURCES := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds \
-  $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/slices.csv
+VIEW_SOURCES := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef \
+  $(PNR_DIR)/final.gds $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/slices.csv
 VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/views_post.py flow/setup.tcl flow/corners.tcl flow/slices.tcl \
   $(wildcard constraints/*.sdc)
 VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.gds $(VIEW_DIR)/lupus_eft.v \
@@ -78,10 +79,13 @@ $(STAMP_DIR)/views.hash: FORCE | $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW
 	@sha256sum $(VIEW_SOURCES) $(VIEW_SCRIPTS) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
+
 $(VIEW_DIR)/views.done: $(STAMP_DIR)/views.hash
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/sdc $(VIEW_DIR)/slices
 	@for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/sdc/$$(basename $$sdc); done
 	@for corner in $(VIEW_CORNERS); do \
+	  cp $(PNR_DIR)/final.spef $(VIEW_DIR)/lupus_eft_$$corner.spef || exit 1; \
 	  echo "views: model at $$corner"; \
 	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
 	    > $(VIEW_DIR)/views_model_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_model_$$corner.log; exit 1; }; \

@@ -20,11 +20,38 @@ read_sdc $view_dir/sdc/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit has one extraction model, so every corner gets the same RC.
-set_cut_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/lupus_eft_$corner.spef
+# The corner's SPEF is a copy of the final layout's OpenROAD extraction, the one that the
+# ECO, the own checks and sign-off read. The router's own extraction reads long clock nets
+# up to 10% lighter, so it is not used here.
 read_spef $view_dir/lupus_eft_$corner.spef
+
+# Drivers without a load have no wire and no SPEF entry (unused event bits, tie cells and a
+# few buffers that the repair left without a load). Any other unannotated driver stops the run.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+  error "partly annotated drivers: $annotation"
+}
+set unloaded 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set own 1
+  if {[llength $driver] == 0} {
+    set driver [get_ports [string map {[ \\[ ] \\]} $name]]
+    set own 0
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net]] > $own} {
+    error "the SPEF has no parasitics for $name, which drives a load"
+  }
+  incr unloaded
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $unloaded} {
+  error "unannotated drivers not all read from the report: $annotation"
+}
+puts "views: SPEF annotates every loaded net, $unloaded drivers without a load"
 
 # Early and late rise arrival of a clock at a pin, empty where it has none.
 proc rise_arrival {pin} {
