@@ -88,6 +88,27 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 close $file
 
+# RESET BOUND
+# The model states rst_n's max delay as a setup arc at clk, less the tree latency that the
+# bound ignores. Measure the bound's own figure, the path from the pin to the first
+# synchronizer stage with its setup, over the input slews of the model's tables, so the
+# post-processing can put it into the arc.
+set file [open $raw_dir/reset_$corner.csv w]
+puts $file "slew_ps,edge,path_ps"
+foreach slew {0 5 10 20 40 80 160 320} {
+  set_input_transition $slew [get_ports rst_n]
+  foreach edge {rise fall} {
+    with_output_to_variable text {report_checks -${edge}_from [get_ports rst_n] -path_delay max -digits 3}
+    if {![regexp {\n\s*([-0-9.]+)\s+[-0-9.]+\s+max_delay} $text -> bound]
+        || ![regexp {\n\s*([-0-9.]+)\s+slack} $text -> slack]} {
+      error "no max delay path from rst_n ($edge) in the report"
+    }
+    puts $file [format "%s,%s,%.3f" $slew $edge [expr {$bound - $slack}]]
+  }
+}
+set_input_transition 0 [get_ports rst_n]
+close $file
+
 # RING CLOCK TREE
 # The model gets the clock tree path of clk but none of ring_clk. Measure
 # both without derates, the way the model states clk's, over the input

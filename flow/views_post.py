@@ -74,7 +74,7 @@ def model_tree(body, kind):
     return [float(value) for value in match.group(1).split(",")] if match else None
 
 
-def fix_liberty(raw, tree_file, out):
+def fix_liberty(raw, tree_file, reset_file, out):
     text = drop_tool_line(read(raw))
     with open(tree_file) as handle:
         rows = list(csv.DictReader(handle))
@@ -105,6 +105,8 @@ def fix_liberty(raw, tree_file, out):
         text = text[:start] + body + text[end:]
         added.append(clock)
 
+    text, reset = set_reset_arc(text, reset_file)
+
     if added:
         template = ("  lu_table_template(clock_tree_slew) {\n    variable_1 : input_net_transition;\n"
                     f"    index_1(\"{','.join(slews)}\");\n  }}\n")
@@ -114,7 +116,70 @@ def fix_liberty(raw, tree_file, out):
     summary = summarize_liberty(text)
     out.write_text(text)
     source = f", tree path of {' and '.join(added)} added from the measurement" if added else ""
-    print(f"views: {out.name} {summary}{source}")
+    print(f"views: {out.name} {summary}{source}, rst_n setup {reset}")
+
+
+def set_reset_arc(text, reset_file):
+    """rst_n's setup arc with the figure of the block's bound, which ignores clock latency.
+
+    The model writes the bound as a setup arc at clk less the tree latency to the first
+    synchronizer stage. A chip constraint that ends at the pin takes the arc as the library
+    setup time, so the arc carries the path inside the block instead, at every clock slew.
+    """
+    measured = {"rise": [], "fall": []}
+    with open(reset_file) as handle:
+        for row in csv.DictReader(handle):
+            measured[row["edge"]].append((float(row["slew_ps"]), float(row["path_ps"])))
+    if not measured["rise"] or not measured["fall"]:
+        fail(f"{reset_file} lacks rise or fall rows")
+
+    start, end, body = pin_groups(text)["rst_n"]
+    arcs = re.findall(r"      timing\(\) \{\n.*?\n      \}\n", body, flags=re.S)
+    setup = [arc for arc in arcs if 'related_pin : "clk";' in arc and "timing_type : setup_rising;" in arc]
+    if len(setup) != 1 or len(arcs) != 1:
+        fail(f"rst_n has {len(arcs)} arcs, {len(setup)} of them setup at clk, where one was expected")
+    arc = setup[0]
+    paths = []
+    for edge in ("rise", "fall"):
+        table = re.search(edge + r"_constraint\((\w+)\) \{\s*values\(([^)]*)\);", arc)
+        if not table or "index_" in arc:
+            fail(f"rst_n {edge} constraint is not a plain table of a template")
+        variables, indexes = template_axes(text, table.group(1))
+        constrained = variables.index("constrained_pin_transition")
+        rows = []
+        for first in indexes[0]:
+            values = []
+            for second in indexes[1]:
+                slew = (first, second)[constrained]
+                values.append(f"{interpolate(measured[edge], slew):.2f}")
+            rows.append('"' + ",".join(values) + '"')
+        arc = arc.replace(table.group(2), ",\\\n ".join(rows), 1)
+        paths += [path for _, path in measured[edge]]
+    body = body.replace(setup[0], arc, 1)
+    text = text[:start] + body + text[end:]
+    return text, f"{min(paths):.1f} to {max(paths):.1f} ps inside the block, without clock latency"
+
+
+def template_axes(text, name):
+    group = re.search(r"lu_table_template\(" + name + r"\) \{(.*?)\}", text, flags=re.S)
+    if not group:
+        fail(f"no template {name}")
+    variables = re.findall(r"variable_\d : (\w+);", group.group(1))
+    indexes = [[float(value) for value in index.split(",")]
+               for index in re.findall(r'index_\d\("([^"]+)"\);', group.group(1))]
+    if len(variables) != 2 or len(indexes) != 2 or "constrained_pin_transition" not in variables:
+        fail(f"template {name} is not a table of two transitions")
+    return variables, indexes
+
+
+def interpolate(points, slew):
+    points = sorted(points)
+    if not points[0][0] <= slew <= points[-1][0]:
+        fail(f"slew {slew} ps lies outside the measured {points[0][0]:g} to {points[-1][0]:g} ps")
+    for (low, low_value), (high, high_value) in zip(points, points[1:]):
+        if low <= slew <= high:
+            return low_value + (high_value - low_value) * (slew - low) / (high - low)
+    return points[0][1]
 
 
 def summarize_liberty(text):
@@ -367,7 +432,7 @@ def main():
     raw = view_dir / "raw"
     fix_lef(raw / "lupus_eft.lef", args.def_file, view_dir / "lupus_eft.lef")
     for corner in args.corners:
-        fix_liberty(raw / f"lupus_eft_{corner}.lib", raw / f"tree_{corner}.csv",
+        fix_liberty(raw / f"lupus_eft_{corner}.lib", raw / f"tree_{corner}.csv", raw / f"reset_{corner}.csv",
                     view_dir / f"lupus_eft_{corner}.lib")
         for mode in args.modes:
             fix_sdc(raw / f"{mode}_{corner}.sdc", raw / f"reference_{mode}_{corner}.csv",
