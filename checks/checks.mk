@@ -71,8 +71,9 @@ check-clock-tree:
 	  --sdc $(CHECK_SDC) --platform $(CHECK_PLATFORM) --work $(call CLOCK_WORK,$(CHECK_CLOCK_DEF))
 
 # HAND-OFF VIEWS
-# The Liberty view in a wrapper against the routed block, each at SS and FF. make views writes
-# the views again only when the layout or its scripts changed.
+# The Liberty view in a wrapper against the routed block, each at SS and FF, on the SPEF of the
+# views, which is the final layout's extraction. make views writes the views again only when
+# the layout, its SPEF or the view scripts changed.
 CHECK_VIEWS ?= $(BUILD)/views
 CHECK_VIEW_CORNERS ?= SS FF
 check-views: views
@@ -129,4 +130,7 @@ checks-bad: $(CELL_MODELS)
 	@$(call expect_fail,views,[0-9][0-9] figures at SS beyond 2 ps,\
 	  python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners SS --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/views --delay-clock-arcs 20)
+	@$(call expect_fail,views_reset,SS rst_n setup: block,\
+	  python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners SS --sdc $(CHECK_SDC) \
+	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/views_reset --liberty-dir $(CHECK_VIEWS)/raw)
 	@echo "checks-bad: every check failed on its bad input"

@@ -70,17 +70,22 @@ def write_wrapper_sdc(sdc, path):
         handle.write("\n".join(kept) + "\n")
 
 
-def latency_free_ports(sdc):
-    """Ports whose only constraint is a max delay without clock latency.
+def max_delay_ports(sdc):
+    """{port: bound} of the inputs bound by a max delay that ignores clock latency (rst_n).
 
-    The model turns such a bound into a setup arc at its clock pin, which counts the tree
-    latency that the bound leaves out, so their setup is reported but not held to the limit.
+    The view must carry such a bound in the port's setup arc, so the figure is held to the
+    limit like every other, and it must be there in both runs.
     """
-    ports = set()
+    bounds = {}
     for line in statements(open(sdc).read()):
-        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line:
-            ports.update(re.findall(r"-from \[get_ports \{([^}]+)\}\]", line))
-    return ports
+        ports = re.findall(r"-from \[get_ports \{([^}]+)\}\]", line)
+        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line and ports:
+            value = re.search(r"\s(-?\d+(?:\.\d+)?)$", line)
+            if not value:
+                fail(f"unread max delay in {sdc}: {line}")
+            for port in ports:
+                bounds[port] = float(value.group(1))
+    return bounds
 
 
 def port_clocks(sdc):
@@ -138,33 +143,38 @@ def read_report(path):
     return ports, periods
 
 
-def figures(ports, clocks, periods):
+def figures(ports, clocks, periods, bounds):
     """Setup, hold and clock-to-output of every port, in ps.
 
     An input's arrival at the port is its input delay. Its setup is how long before the capturing
     edge it must arrive, and its hold how long after the edge it must stay, both with the driver
-    of the constraints. An output's clock-to-output is its late and early arrival. Inputs without
-    an input delay (rst_n) count against clk.
+    of the constraints. An input bound by a max delay (rst_n) has for setup the part of the bound
+    that the path inside the block takes. Other inputs without an input delay count against clk.
+    An output's clock-to-output is its late and early arrival.
     """
     result = {}
     for (name, side), (direction, slack, arrival) in ports.items():
         if direction == "output":
             result[(name, f"clock-to-output {side}")] = arrival
         elif side == "max":
-            result[(name, "setup")] = periods[clocks.get(name, "clk")] - arrival - slack
+            limit = bounds[name] if name in bounds else periods[clocks.get(name, "clk")]
+            result[(name, "setup")] = limit - arrival - slack
         else:
             result[(name, "hold")] = slack - arrival
     return result
 
 
-def compare(corner, flat, model, limit, exempt):
+def compare(corner, flat, model, limit, bounds):
     missing = sorted(set(flat) ^ set(model))
     if missing:
         named = [f"{name} {figure} only in the {'block' if (name, figure) in flat else 'model'}"
                  for name, figure in missing]
         fail(f"at {corner}, " + ", ".join(named[:8]) + ("" if len(named) <= 8 else f" and {len(named) - 8} more"))
+    unbound = sorted(port for port in bounds if (port, "setup") not in flat)
+    if unbound:
+        fail(f"at {corner}, no setup figure for {', '.join(unbound)}, which the constraints bound by a max delay")
     rows = sorted(((model[key] - flat[key], key) for key in flat), key=lambda row: -abs(row[0]))
-    over = [row for row in rows if abs(row[0]) > limit and row[1][0] not in exempt]
+    over = [row for row in rows if abs(row[0]) > limit]
     return rows, over
 
 
@@ -174,6 +184,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--delay-clock-arcs", type=float, default=0.0,
                         help="time a copy of each Liberty view with the clk clock-to-output arcs this many ps late")
+    parser.add_argument("--liberty-dir", help="time the Liberty views of this folder in place of those of --views")
     parser.add_argument("--sdc", default="constraints/func.sdc", help="constraints of the routed block")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--timer", default="sta")
@@ -193,7 +204,7 @@ def main():
     failed = []
     summary = []
     for corner in args.corners:
-        liberty = os.path.join(args.views, f"lupus_eft_{corner}.lib")
+        liberty = os.path.join(args.liberty_dir or args.views, f"lupus_eft_{corner}.lib")
         standalone = os.path.join(args.views, f"lupus_eft_func_{corner}.sdc")
         for path in (liberty, standalone):
             if not os.path.isfile(path):
@@ -204,29 +215,29 @@ def main():
         wrapper_sdc = os.path.join(args.work, f"wrapper_{corner}.sdc")
         write_wrapper_sdc(standalone, wrapper_sdc)
         clocks = port_clocks(standalone)
-        exempt = latency_free_ports(standalone)
+        bounds = max_delay_ports(standalone)
+        if not bounds:
+            fail(f"no max delay without clock latency in {standalone}, where rst_n's bound must stand")
 
         flat_ports, periods = time_run("flat", corner, args, {
             "VIEWS_NETLIST": netlist, "VIEWS_SPEF": os.path.join(args.views, f"lupus_eft_{corner}.spef"),
             "VIEWS_SDC": args.sdc}, args.work)
         model_ports, _ = time_run("model", corner, args, {
             "VIEWS_NETLIST": wrapper, "VIEWS_LIBERTY": liberty, "VIEWS_SDC": wrapper_sdc}, args.work)
-        flat = figures(flat_ports, clocks, periods)
-        model = figures(model_ports, clocks, periods)
-        rows, over = compare(corner, flat, model, args.limit, exempt)
+        flat = figures(flat_ports, clocks, periods, bounds)
+        model = figures(model_ports, clocks, periods, bounds)
+        rows, over = compare(corner, flat, model, args.limit, bounds)
 
         table = os.path.join(args.work, f"compare_{corner}.csv")
         with open(table, "w") as handle:
             handle.write("port,figure,block_ps,model_ps,difference_ps\n")
             for difference, key in rows:
                 handle.write(f"{key[0]},{key[1]},{flat[key]:.2f},{model[key]:.2f},{difference:.2f}\n")
-        for difference, (port, figure) in rows:
-            if port in exempt:
-                print(f"{NAME}: {corner} {port} {figure}: block {flat[(port, figure)]:.2f} ps, model "
-                      f"{model[(port, figure)]:.2f} ps, {difference:+.2f} ps, left out of the limit because "
-                      "its bound ignores clock latency")
-        held = [row for row in rows if row[1][0] not in exempt]
-        largest, (port, figure) = held[0]
+        for port, bound in sorted(bounds.items()):
+            key = (port, "setup")
+            print(f"{NAME}: {corner} {port} max delay {bound:g} ps: path inside the block {flat[key]:.2f} ps, "
+                  f"model {model[key]:.2f} ps, {model[key] - flat[key]:+.2f} ps")
+        largest, (port, figure) = rows[0]
         counts = {kind: sum(1 for _, key in rows if key[1].startswith(kind)) for kind in ("setup", "hold", "clock")}
         summary.append(f"{corner} largest {largest:+.2f} ps ({port} {figure}) over {counts['setup']} setup, "
                        f"{counts['hold']} hold and {counts['clock']} clock-to-output figures")
