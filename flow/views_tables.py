@@ -171,10 +171,22 @@ def chain_rows(path):
 
 
 # VIEWS CHECK
+def max_delays(view_dir, corner):
+    """{port: bound} of the max delays without clock latency in the standalone SDC (rst_n)."""
+    sdc = (pathlib.Path(view_dir) / f"lupus_eft_func_{corner}.sdc").read_text().replace("\\\n", " ")
+    bounds = {}
+    for line in sdc.split("\n"):
+        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line:
+            for port in re.findall(r"-from \[get_ports \{([^}]+)\}\]", line):
+                bounds[port] = float(line.split()[-1])
+    return bounds
+
+
 def check_rows(check_dir, view_dir, corners):
-    """Largest difference of each kind of figure, and the ring link from the model's figures."""
+    """Largest difference of each kind of figure, the ring link and the reset bound."""
     rows = []
     links = []
+    resets = []
     for corner in corners:
         path = pathlib.Path(check_dir) / f"compare_{corner}.csv"
         liberty = pathlib.Path(view_dir) / f"lupus_eft_{corner}.lib"
@@ -182,15 +194,19 @@ def check_rows(check_dir, view_dir, corners):
             fail(f"{path} is missing or older than {liberty}: run make check-views first")
         with open(path) as handle:
             figures = list(csv.DictReader(handle))
-        sdc = (pathlib.Path(view_dir) / f"lupus_eft_func_{corner}.sdc").read_text().replace("\\\n", " ")
-        free = {port for line in sdc.split("\n")
-                if line.startswith("set_max_delay") and "-ignore_clock_latency" in line
-                for port in re.findall(r"-from \[get_ports \{([^}]+)\}\]", line)}
-        for row in figures:
-            if row["port"] in free:
-                rows.append([corner, f"{row['figure']}, bound without clock latency", "1",
-                             f"{float(row['difference_ps']):+.2f}", f"``{row['port']}``"])
-        figures = [row for row in figures if row["port"] not in free]
+        bounds = max_delays(view_dir, corner)
+        if not bounds:
+            fail(f"no max delay without clock latency in the {corner} SDC")
+        for port, bound in sorted(bounds.items()):
+            row = [row for row in figures if row["port"] == port and row["figure"] == "setup"]
+            if not row:
+                fail(f"no setup figure of {port} in {path}")
+            block, model = float(row[0]["block_ps"]), float(row[0]["model_ps"])
+            rows.append([corner, "max delay without clock latency", "1",
+                         f"{float(row[0]['difference_ps']):+.2f}", f"``{port}``"])
+            resets.append([corner, f"``{port}``", f"{bound:g}", f"{block:.1f}", f"{model:.1f}",
+                           f"{bound - block:.1f}"])
+        figures = [row for row in figures if row["port"] not in bounds]
         for kind in ("setup", "hold", "clock-to-output max", "clock-to-output min"):
             chosen = [row for row in figures if row["figure"] == kind]
             worst = max(chosen, key=lambda row: abs(float(row["difference_ps"])))
@@ -202,7 +218,7 @@ def check_rows(check_dir, view_dir, corners):
         hold = max(model[(port, "hold")] for port, figure in model
                    if port.startswith("ring_in_") and figure == "hold")
         links.append([corner, f"{output:.1f}", f"{hold:.1f}", f"{output - hold:.1f}"])
-    return rows, links
+    return rows, links, resets
 
 
 # DOCUMENT
@@ -253,12 +269,15 @@ def main():
                                           budget_rows(views, ["SS", "FF"])), source)
     text = replace(text, "chains", table(["Chain", "Clock", "Length"], chain_rows(views / "scan_chains.csv")),
                    f"``scan_chains.csv`` of {args.layout}")
-    rows, links = check_rows(args.checks, views, ["SS", "FF"])
+    rows, links, resets = check_rows(args.checks, views, ["SS", "FF"])
     text = replace(text, "check", table(["Corner", "Figure", "Ports", "Largest difference (ps)", "Port"], rows),
                    f"the views check on {args.layout}")
     text = replace(text, "ring", table(["Corner", "Earliest ``ring_out_*`` (ps)", "Largest ``ring_in_*`` hold (ps)",
                                         "Margin (ps)"], links),
                    f"the Liberty views of {args.layout}, as timed by the views check")
+    text = replace(text, "reset", table(["Corner", "Port", "Bound (ps)", "Block (ps)", "View (ps)",
+                                         "Left to the chip (ps)"], resets),
+                   f"the views check on {args.layout}")
     pathlib.Path(args.doc).write_text(text)
     print(f"views_tables: {args.doc} written from {source}")
 
