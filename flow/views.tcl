@@ -20,11 +20,38 @@ read_sdc $view_dir/sdc/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit has one extraction model, so every corner gets the same RC.
-set_cut_resistance
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/lupus_eft_$corner.spef
+# The corner's SPEF is a copy of the final layout's OpenROAD extraction, the one that the
+# ECO, the own checks and sign-off read. The router's own extraction reads long clock nets
+# up to 10% lighter, so it is not used here.
 read_spef $view_dir/lupus_eft_$corner.spef
+
+# Drivers without a load have no wire and no SPEF entry (unused event bits, tie cells and a
+# few buffers that the repair left without a load). Any other unannotated driver stops the run.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] || $partial > 0} {
+  error "partly annotated drivers: $annotation"
+}
+set unloaded 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set own 1
+  if {[llength $driver] == 0} {
+    set driver [get_ports [string map {[ \\[ ] \\]} $name]]
+    set own 0
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net]] > $own} {
+    error "the SPEF has no parasitics for $name, which drives a load"
+  }
+  incr unloaded
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $unloaded} {
+  error "unannotated drivers not all read from the report: $annotation"
+}
+puts "views: SPEF annotates every loaded net, $unloaded drivers without a load"
 
 # Early and late rise arrival of a clock at a pin, empty where it has none.
 proc rise_arrival {pin} {
@@ -59,6 +86,27 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     puts $file [join [concat [list [get_full_name $pin] $kind] $arrival] ,]
   }
 }
+close $file
+
+# RESET BOUND
+# The model states rst_n's max delay as a setup arc at clk, less the tree latency that the
+# bound ignores. Measure the bound's own figure, the path from the pin to the first
+# synchronizer stage with its setup, over the input slews of the model's tables, so the
+# post-processing can put it into the arc.
+set file [open $raw_dir/reset_$corner.csv w]
+puts $file "slew_ps,edge,path_ps"
+foreach slew {0 5 10 20 40 80 160 320} {
+  set_input_transition $slew [get_ports rst_n]
+  foreach edge {rise fall} {
+    with_output_to_variable text {report_checks -${edge}_from [get_ports rst_n] -path_delay max -digits 3}
+    if {![regexp {\n\s*([-0-9.]+)\s+[-0-9.]+\s+max_delay} $text -> bound]
+        || ![regexp {\n\s*([-0-9.]+)\s+slack} $text -> slack]} {
+      error "no max delay path from rst_n ($edge) in the report"
+    }
+    puts $file [format "%s,%s,%.3f" $slew $edge [expr {$bound - $slack}]]
+  }
+}
+set_input_transition 0 [get_ports rst_n]
 close $file
 
 # RING CLOCK TREE
