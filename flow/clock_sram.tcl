@@ -198,6 +198,30 @@ proc remove_idle_buffers {net} {
   }
 }
 
+# A register whose SI or QN reaches a scan port, through buffers at most,
+# starts or ends a chain. It stays on the tree near the mean, because its
+# scan port's budget counts from there.
+proc scan_port_register {register} {
+  foreach pin {SI QN} {
+    set net [[$register findITerm $pin] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        return 1
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $register && [is_repeater $inst]
+            && ($pin eq "SI" ? [$iterm isOutputSignal] : [$iterm isInputSignal])} {
+          set next [[$inst findITerm [expr {$pin eq "SI" ? "A" : "Y"}]] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return 0
+}
+
 # FIND THE BRANCHES
 set tree [tree_nets $clock_net]
 set branches {}
@@ -212,7 +236,7 @@ foreach iterm $sram_pins {
       continue
     }
     set gated [is_clock_gate [$sink getInst]]
-    if {!$gated && !$direct} {
+    if {!$gated && (!$direct || [scan_port_register $register])} {
       continue
     }
     lappend registers $register

@@ -89,7 +89,9 @@ set names_before {}
 foreach inst [$block getInsts] {
   dict set names_before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 10 -skip_pin_swap
+set hold_options {}
+stage_hook hold_options
+repair_timing -hold -hold_margin 10 -skip_pin_swap {*}$hold_options
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $names_before [$inst getName]]} {

@@ -60,6 +60,13 @@ puts "ECO hold cells added on global routes: [format_hold_counts [hold_cell_coun
 
 # WHAT IS LEFT AFTER ROUTING
 # On the parasitics that the make rule extracted in OpenROAD before this stage.
+# The constraints are read again on them, as sign-off reads them, so that each
+# port budget counts from the same reference register. Read on the routed
+# database alone, they took another register, and the ECO found +7 ps of hold
+# at a scan input where sign-off found -12 ps.
+read_spef $pnr_dir/8_route_extracted.spef
+read_timing_setup
+set_propagated_clock [all_clocks]
 read_spef $pnr_dir/8_route_extracted.spef
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
@@ -106,7 +113,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 4 -skip_pin_swap
+set hold_options {}
+stage_hook hold_options
+repair_timing -hold -hold_margin 4 -skip_pin_swap {*}$hold_options
 set eco_hold {}
 foreach inst [$block getInsts] {
   if {![dict exists $instances_before [$inst getName]] && [string match hold* [$inst getName]]} {
