@@ -49,7 +49,7 @@ PLACED_DEF := $(PNR_DIR)/6_place.def
 # Stages from the clock tree on time the SS and FF corners, and source the
 # router's own options from hooks.
 PNR_LATE := flow/corners.tcl $(PNR_SDC) $(wildcard constraints/*.sdc)
-$(eval $(call pnr_stage,7_cts,flow/cts.tcl,6_place,$(PNR_LATE) tools/hooks/cts_options.tcl \
+$(eval $(call pnr_stage,7_cts,flow/cts.tcl,6_place,$(PNR_LATE) tools/hooks/cts_options.tcl tools/hooks/hold_options.tcl \
   flow/clock_buffer_tree.tcl flow/clock_sram.tcl flow/scan_reorder.tcl flow/scan_enable.tcl flow/hold_cells.tcl))
 $(eval $(call pnr_stage,8_route,flow/route.tcl,7_cts,$(PNR_LATE)))
 # The ECO and the checks time the routed layout on parasitics extracted in OpenROAD, as
@@ -57,7 +57,7 @@ $(eval $(call pnr_stage,8_route,flow/route.tcl,7_cts,$(PNR_LATE)))
 PNR_EXTRACT_TOOL ?= openroad
 pnr_extract = EXTRACT_STAGE=$(1) $(PNR_EXTRACT_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/extract.tcl \
   > $(PNR_DIR)/$(1)_extract.log 2>&1 || { tail -20 $(PNR_DIR)/$(1)_extract.log; exit 1; }
-$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE) flow/hold_cells.tcl flow/extract.tcl,\
+$(eval $(call pnr_stage,9_eco,flow/eco.tcl,8_route,$(PNR_LATE) tools/hooks/hold_options.tcl flow/hold_cells.tcl flow/extract.tcl,\
   $(call pnr_extract,8_route)))
 $(eval $(call pnr_stage,final,flow/final.tcl,9_eco,$(PNR_LATE) flow/extract.tcl,,\
   $(call pnr_extract,final) && cp $(PNR_DIR)/final_extracted.spef $(PNR_DIR)/final.spef))
