@@ -126,7 +126,7 @@ model:
 # The whole run and the own checks, whose failures are the next work as well. The checks
 # (with the hand-off views that one of them reads) run beside the whole run on a few cores
 # and print their log at the end. SIGNOFF_FLAGS=--record writes the run's main figures to
-# runs/signoff.csv.
+# runs/signoff.csv. The run's power is then split by group.
 # Both runs start in sessions of their own, so that a stop reaches every tool under them:
 # an interrupt, a kill of make (which passes TERM on to this shell) or a time-out ends both
 # groups before the recipe exits. Neither is left writing into the build folder.
@@ -140,6 +140,7 @@ signoff: $(FINAL_DEF) $(BUILD)/pnr/final.gds
 	setsid $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full < /dev/null & run=$$!; \
 	wait $$run || status=1; run=; \
 	echo "signoff: whole run ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	$(MAKE) --no-print-directory power-groups || status=1; \
 	wait $$checks || status=1; checks=; \
 	cat $(BUILD)/checks.log; \
 	echo "signoff: whole run and own checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
