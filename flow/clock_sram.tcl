@@ -9,7 +9,7 @@
 # takes the derates off.
 set sram_tap_buffer BUFx12_ASAP7_75t_SL
 set sram_branch_buffer BUFx12_ASAP7_75t_SL
-set sram_match_buffer BUFx4_ASAP7_75t_SL
+set sram_match_buffer BUFx12_ASAP7_75t_SL
 
 proc is_register {inst} {
   return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]

@@ -196,6 +196,100 @@ proc drop_unloaded {net} {
   }
 }
 
+# CHAIN ENDS
+# A chain's first and last flops are the port registers of its scan ports,
+# whose budgets count from the registers' mean. A flop on an SRAM branch is
+# clocked about a level after the mean, so an end there is swapped for the
+# nearest flop of the chain that is not.
+set branch_registers {}
+if {[info exists branches]} {
+  dict for {name branch} $branches {
+    foreach register [lindex $branch 3] {
+      dict set branch_registers [$register getName] 1
+    }
+  }
+}
+
+proc nearest_free {end candidates} {
+  lassign [$end getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach inst $candidates {
+    if {[dict exists $::branch_registers [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop off the SRAM branches for the end of the chain of [$end getName]"
+  }
+  return $best
+}
+
+# The pins on a flop's QN net that lead to a scan output port through
+# buffers, or the port itself.
+proc scan_out_loads {inst} {
+  set net [[$inst findITerm QN] getNet]
+  set found [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set next [[[$iterm getInst] findITerm Y] getNet]
+    for {set depth 0} {$depth < 8 && $next ne "NULL"} {incr depth} {
+      if {[llength [$next getBTerms]] > 0} {
+        lappend found $iterm
+        break
+      }
+      set forward NULL
+      foreach load [$next getITerms] {
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+          set forward [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+      set next $forward
+    }
+  }
+  return $found
+}
+
+foreach chain [lsort -integer [dict keys $chain_orders]] {
+  set order [dict get $chain_orders $chain]
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  set interior [lrange $order 1 end-1]
+  if {[dict exists $branch_registers [$first getName]]} {
+    set swap [nearest_free $first $interior]
+    set si [$swap findITerm SI]
+    $si disconnect
+    $si connect [[$first findITerm SI] getNet]
+    set interior [lreplace $interior [lsearch -exact $interior $swap] [lsearch -exact $interior $swap] $first]
+    puts "CTS scan chain $chain starts at [$swap getName] in place of [$first getName]"
+    set first $swap
+  }
+  if {[dict exists $branch_registers [$last getName]]} {
+    set swap [nearest_free $last $interior]
+    set loads [scan_out_loads $last]
+    if {[llength $loads] == 0} {
+      error "no scan output found behind [$last getName]"
+    }
+    set net [[$swap findITerm QN] getNet]
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    set interior [lreplace $interior [lsearch -exact $interior $swap] [lsearch -exact $interior $swap] $last]
+    puts "CTS scan chain $chain ends at [$swap getName] in place of [$last getName]"
+    set last $swap
+  }
+  dict set chain_orders $chain [concat [list $first] $interior [list $last]]
+}
+
 # RESTITCH
 set scan_buffers_removed 0
 set file [open $pnr_dir/scan_chains.csv w]
