@@ -198,3 +198,120 @@ Each run has its own record in this folder.
      - not kept
      - 0
      - not taken
+   * - cts-tap-climb
+     - 531989e with SRAM taps moved up the tree (not kept)
+     - clock tree: 17,877 hold cells
+     - +4.4 (estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not taken
+   * - cts-before-tree
+     - 531989e with the branches built before the tree builder (not kept)
+     - clock tree: 9,270 hold cells, 7,457 at SRAM inputs
+     - +68.6 (estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not taken
+   * - cts-parent-net
+     - 531989e with the SRAMs on the trunk net above their leaves (not kept)
+     - clock tree: 8,591 hold cells
+     - -95.2 (estimate)
+     - -2,279.1
+     - not judged
+     - not run
+     - not run
+     - not taken
+   * - route-branch-t
+     - 6075a7f with a branch buffer for the template SRAM too (not kept)
+     - clock tree: 1,797 hold cells, 1,252 on the patch registers
+     - +52.9 (estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - not taken
+   * - route-branch-a
+     - 6075a7f
+     - final database, GDS and sign-off timing (``--only slack,electrical,clocks``)
+     - +51.6 (sign-off +69.5)
+     - 0
+     - +7.3 on the router's extraction (sign-off -12.4)
+     - not kept
+     - 0
+     - 37,865
+   * - route-branch-b
+     - 6075a7f with the template's tap beside its leaf buffer
+     - final database and GDS
+     - +71.9
+     - 0
+     - +8.8 on the router's extraction
+     - 1
+     - 0
+     - 37,874
+   * - route-branch-c
+     - route-branch-b without hold repair on global routes (not kept)
+     - final database and GDS
+     - +71.7
+     - 0
+     - +10.4 on the router's extraction
+     - 1
+     - 0
+     - 37,892
+   * - route-branch-d
+     - route-branch-b with scan port registers kept on the tree
+     - final database and GDS
+     - +58.3
+     - 0
+     - +9.4 on the router's extraction
+     - 3
+     - 0
+     - 37,871
+   * - route-branch-e
+     - route-branch-d with the ECO reading its constraints on the extraction
+     - final database and GDS; ECO read -8.45 ps and added 429 cells
+     - +58.3
+     - 0
+     - +10.0 on the router's extraction
+     - not kept
+     - 0
+     - 37,903
+   * - route-branch-f
+     - 7e85d7d
+     - final database, GDS and sign-off timing (``--only slack,electrical,clocks``)
+     - +66.9 (sign-off slack passed)
+     - 0
+     - +9.5 on the router's extraction (sign-off slack passed)
+     - 1
+     - 0
+     - 37,873
+   * - route-branch-g
+     - 7e85d7d with the matched chains on BUFx12
+     - final database and GDS
+     - +50.9
+     - 0
+     - +3.4 on the router's extraction
+     - 2
+     - 0
+     - 37,844
+   * - route-branch-h
+     - route-branch-g without the branch buffer (not kept)
+     - clock tree: 2,250 hold cells, 971 at SRAM inputs; stopped
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not taken
+   * - route-branch-i
+     - 91b46ba
+     - final database and GDS
+     - +67.1
+     - 0
+     - +4.2 on the router's extraction
+     - 1
+     - 0
+     - 37,850
