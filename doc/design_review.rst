@@ -171,3 +171,70 @@ Second review
      - A stored pixel with an equal tick is kept. Only an empty or older pixel is
        replaced.
      - ``surface``
+
+SRAM clock review
+-----------------
+
+The SRAM clock of release 1.1 ("Lupus-EFT plan", Sizes and margins, SRAM clock window)
+was reviewed the same way, against the requirements and the plan alone. The review
+recomputed the window (16 to 179 ps at FF, -22 to 176 ps at SS) and the setup bounds
+and found them right, and found the shift mode and the functional port registers
+unaffected. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - C1
+     - The plan gave a clock to the gated and the address registers only. Bank write
+       data registers on a plain leaf beside the branch would lead by about 12 ps and
+       miss hold at every ``wd_in`` by 4 ps at FF. Template address and enable
+       registers on the SRAM's own leaf net would miss by 13 ps.
+     - medium
+     - The plan lists each SRAM's registers with their clocks. The write data stands
+       behind the bank's write gate on the branch. The template's registers on the
+       tree reach its pins through the address and enable logic.
+     - Own check sram_clock: offsets to the launching and the capturing registers of
+       every SRAM at SS and FF, and the worst hold at the SRAM inputs
+   * - C2
+     - The clocks paragraph put each SRAM "one level above" its registers, where the
+       window paragraph builds four stages. One leaf level (13 to 26 ps at FF) can
+       miss the least lead of 16 ps. Nothing kept the tree builder from balancing the
+       SRAM pins with the registers, which would fail hold on all 2,128 bank inputs.
+     - medium
+     - The plan names the four stages, and the SRAM clock pins come off ``clk``
+       before the tree is built.
+     - Own check sram_clock; run cts-before-tree shows the builder balancing the
+       SRAM taps when they stand before it
+   * - C3
+     - The reason given for the template SRAM's tap (a branch buffer would delay its
+       patch registers against their far sources) cannot put hold at risk on a long
+       path.
+     - low
+     - The plan gives the measured reason instead: a branch buffer there cost 1,252
+       hold cells on the patch registers.
+     - Run route-branch-t
+   * - C4
+     - The constraints derate the SRAMs' delays by 10% but not their 50 ps setup and
+       hold. With the derate on the checks too, the least lead at FF would be 21 ps.
+     - low
+     - No change to the constraints, which sign-off's checks accept. The plan says
+       that the checks carry no derate, and the built offset (65 ps at FF) clears
+       21 ps as well.
+     - Sign-off check sdc; own check sram_clock
+   * - C5
+     - With the offset in the window, the two hold-cell sites of every SRAM input are
+       no longer needed.
+     - low
+     - They stay as a reserve, as the plan says.
+     - Own check sram_clock: hold cells serving SRAM inputs
+   * - C6
+     - The setup bounds at SS were worded as distances, where they are the bounds.
+     - low
+     - Reworded.
+     - Plan text

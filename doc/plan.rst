@@ -121,11 +121,14 @@ Clock         Period (func)  Period (shift)  Reaches
 ============  =============  ==============  ================================================
 
 The clocks are asynchronous to each other. ``clk`` enters at the west edge and feeds
-one tree. Each SRAM hangs on that tree one level above the registers that it talks
-to, so that it leads them by a fixed offset and shares the clock path down to its
-tap with them (see "SRAM clock window" below). Each SRAM input keeps room for two
-hold cells in the channel. Clock gates in ``lupus_clock_gate`` switch the read-data,
-window, score and template registers.
+one tree. The SRAM clock pins are taken off ``clk`` before the tree is built, so that
+the tree builder never balances them with the registers. Once the tree stands, each
+SRAM taps it on a buffer that takes the place of the leaf buffer of its own clock
+gates, four stages above its registers (a branch buffer, the gate and two levels of
+gated tree), so that it leads them by a fixed offset and shares the clock path down
+to the tap with them (see "SRAM clock window" below). Each SRAM input keeps room for
+two hold cells in the channel, now a reserve. Clock gates in ``lupus_clock_gate``
+switch the read-data, window, score and template registers.
 
 ``lupus_reset_sync`` samples ``rst_n`` in two stages on ``clk``, for assertion and
 release alike, because an asynchronous assertion would move ``ev_ready`` and
@@ -279,8 +282,11 @@ late derates act on ``n`` alone:
 
 * SRAM input hold: ``D >= 50 + 8 - q + 0.05 n``.
 * Read data hold: ``D <= 196.2 - h - 8 - 0.05 n``.
-* The setup checks bound ``D`` only far outside this range (by about 800 ps at the
-  SRAM inputs and 700 ps on the read data at SS).
+* The setup checks at SS bound ``D`` only at about 818 ps (SRAM inputs) and -700 ps
+  (read data), far outside this range.
+
+The 10% derate of the SRAM's typical view acts on its clock-to-output, as the
+constraints set it. Its 50 ps setup and hold carry none.
 
 On the routed layout route-branch-a (bank 3, sign-off's extraction) ``q`` is 46.0 ps at
 FF and 86.5 ps at SS, ``h`` is 5.0 and 5.4 ps, and ``n`` is about 86 ps at FF and
@@ -297,16 +303,38 @@ The offset is built of buffers, a clock gate and the tree below it, whose delays
 grow by about 1.8 from FF to SS, while the SRAM's clock-to-output stays the same. So
 the FF bound sets the least offset and the SS bound the most, and an offset of
 buffers fits both corners from 16 to 98 ps at FF (29 to 176 ps at SS). Its middle is
-57 ps at FF, which is about 103 ps at SS. We build it as one branch buffer, the
-bank's clock gate and the two levels of the gated tree below it, and a chain of the
-same delay for the ungated address and control registers. The common path covers
-everything above the tap, about 170 ps at FF, so the derates cost about 4 ps where
-they cost about 20 ps on the separate branch of release 1.0.
+57 ps at FF, which is about 103 ps at SS.
 
-The template SRAM's registers are its patch registers, whose data come straight from
-the banks' weight columns. A branch buffer ahead of their gate would delay them
-against those sources, so the template SRAM taps beside the leaf buffer of its gate
-instead, and leads by the gate and the tree below it, about 45 ps at FF.
+Each SRAM's own registers and their clocks are as follows:
+
+=================  ===============================  =====================================
+SRAM               Registers                        Clock
+=================  ===============================  =====================================
+each bank          write data (256)                 the bank's write gate, on the branch
+each bank          read data (256)                  the bank's read gate, on the branch
+each bank          address, enable, write (10)      a chain on the branch, matched at FF
+                                                    to the gates and their trees
+template           patch (512), the write data      the patch gate, beside the tap
+template           slot phase, write index and      the register tree; they reach the
+                   valid, table hits (22)           SRAM's address and enables through
+                                                    the address and enable logic
+template           weights (18), from the read      the register tree, behind the pick
+                   data                             logic
+=================  ===============================  =====================================
+
+For a bank the offset is the branch buffer, the clock gate and the two levels of the
+gated tree below it, about 57 ps at FF once placed (65 to 70 ps routed). The common
+path covers everything above the tap, about 170 ps at FF, so the derates cost about
+4 ps where they cost about 20 ps on the separate branch of release 1.0. The branch
+clocks the bank's registers about a level after the registers' mean, so a scan chain
+never starts or ends on one of them, because its first and last flops are the port
+registers of its scan ports and must stay within 50 ps of that mean.
+
+The template SRAM taps the tree beside the leaf buffer of its patch gate, with no
+branch buffer, and leads its patch registers by the gate and the tree below it,
+about 45 ps at FF. With a branch buffer, the tree stage added 1,252 hold cells on the
+patch registers (run route-branch-t). Its registers on the tree have their logic as
+hold margin, and its inputs kept at least 22 ps of hold at FF on route-branch-i.
 
 Report FIFO depth. An event holds its reservation from acceptance to ``T + 7`` at
 the latest, 27 cycles, so at most six events hold one at a time. The acceptance test
