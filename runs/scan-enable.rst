@@ -75,8 +75,11 @@ to seven for a top reached through a repeater.
 Not checked
 -----------
 
-Insertion and slew come from the placement estimate at the tree stage. The routed layout is
-only held to the slew limit by the route stage's limit report, and sign-off does not time the
-tree, since both modes hold ``scan_en`` constant. A change of ``scan_en`` between shift and
-capture is assumed to settle within the slow shift cycles, which the testbench does not
-exercise on the layout.
+Insertion and slew above come from the placement estimate at the tree stage. Sign-off does
+not time the tree, since both modes hold ``scan_en`` constant, so ``make check-scan-enable``
+now times it on the routed layout with the sign-off extraction at SS and FF. On the release
+1.0 layout (route-lead70) it read 174.0 to 642.8 ps of insertion at SS and 99.3 to 460.6 ps at
+FF, about twice the estimate at its latest load, with a worst slew of 157.0 ps at a load at
+SS. The budget that this gives a change of ``scan_en`` around a capture edge is in
+"Lupus-EFT integration notes" (Scan). The testbench does not switch ``scan_en`` on the
+routed netlist, so that budget rests on timing alone.
