@@ -315,3 +315,22 @@ Each run has its own record in this folder.
      - 1
      - 0
      - 37,850
+   * - route-branch-i2
+     - 426df9e with a global-route reserve of 12% on M3 to M7 (not kept)
+     - final database
+     - +75.2
+     - 0
+     - +2.4 on the router's extraction
+     - 18
+     - 0
+     - 37,848
+   * - signoff-record-11
+     - c885416 (layout route-branch-i)
+     - whole sign-off with ``--record`` and the own checks
+     - +80.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 1
+     - 0
+     - 37,645 (sign-off)
+

@@ -203,3 +203,97 @@ that follows from it. ``make check-sram-clock`` on both:
 The banks lead their registers by 64 to 71 ps at FF and 108 to 122 ps at SS once routed,
 against 53 to 61 ps and 98 to 108 ps at the tree stage. Both lie inside the window, near
 the upper part of its middle at FF.
+
+Release layout
+--------------
+
+Route-branch-i is the layout of release 1.1: the whole runs signoff-record-11 and
+signoff-release-11 rebuilt it from their commits and found the same database. Its hold
+cells, counted the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Scan
+     - SRAM inputs
+     - SRAM read data
+     - Input ports
+     - Register to register
+     - Total
+   * - tree
+     - 53
+     - 0
+     - 0
+     - 347
+     - 71
+     - 471
+   * - route
+     - 12
+     - 0
+     - 0
+     - 0
+     - 25
+     - 37
+   * - ECO
+     - 7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 7
+   * - final database
+     - 72
+     - 0
+     - 0
+     - 347
+     - 96
+     - 515
+
+No hold cell serves an SRAM input or the SRAMs' read data. The input port cells sit behind
+ports whose minimum delay of 0 counts from the register nearest the registers' mean, as in
+release 1.0 (543 there). The scan cells sit where a chain passes from one branch of the
+tree to the next, and the register to register cells on short paths between registers on
+different leaves.
+
+The three worst hold paths at FF and setup paths at SS of signoff-record-11, mode func::
+
+    hold   +5.2 ps  u_update.stage_sum[81]          to u_update.offset_y[3]/SI
+    hold   +6.3 ps  u_bank_4.sram_address[1]        to u_bank_4.write_data[239]/SI
+    hold   +6.5 ps  u_bank_1.output_read            to u_bank_1.age_bound[15]/SI
+    setup +80.2 ps  u_update.warp.product_00_low[0] to u_update.warp.sum_x_high[15]
+    setup +101.8 ps u_sequencer.slot_phase[0]       to u_update.table_entries.hit[10]
+    setup +104.1 ps u_update.warp.operand_x[3]      to u_update.warp.product_00_low[20]
+
+All three worst hold paths are scan hops between registers on different leaves of the
+tree, and none of them touches an SRAM. The worst setup paths are the warp unit's multipliers and the table's hit
+compare, as in release 1.0 (+84.0 ps there).
+
+Two routes of the release tree
+------------------------------
+
+Route-branch-i2 runs the scripts of route-branch-i with the global route's reserve on M3 to
+M7 at 12% instead of 10%, so that the tree is the same and every route below it differs.
+A run at four threads instead of eight gave route-branch-i again, cell for cell. Its
+global route left 18 tracks of overflow against 1, and it carries 513 hold cells (tree
+471, route 37, ECO 5). ``make check-sram-clock`` on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Offset at FF
+     - Offset at SS
+     - Worst SRAM input hold at FF
+   * - route-branch-i
+     - 46.5 to 70.0 ps
+     - 79.0 to 119.0 ps
+     - +22.5 ps
+   * - route-branch-i2
+     - 46.2 to 69.9 ps
+     - 78.7 to 118.7 ps
+     - +22.2 ps
+
+No SRAM's offset to its launching or capturing registers moved by more than 1.0 ps
+between the two (bank 4, capture side, at SS).
+
