@@ -333,4 +333,13 @@ Each run has its own record in this folder.
      - 1
      - 0
      - 37,645 (sign-off)
+   * - signoff-release-11
+     - 426df9e (layout route-branch-i, built from an empty build)
+     - whole sign-off with ``--release`` and the own checks
+     - +80.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 1
+     - 0
+     - 37,645 (sign-off)
 
