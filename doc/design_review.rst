@@ -98,11 +98,13 @@ Architecture review
        ``SDFH`` clock-to-QN at about 43 ps, the SRAM's 50 ps hold and 8 ps
        uncertainty leave about 4 ps on an average leaf and fail on early ones.
      - medium
-     - The SRAM clock branch has a lead of its own from the port, calibrated at FF
-       (70 ps on the placement estimate, at least 45 ps routed on sign-off's
-       extraction), and every SRAM input has room for two hold cells in the channel.
-     - Own check sram_clock on route-lead70: routed lead at FF 52.4 ps at least on sign-off's extraction, worst SRAM
-       input hold +6.6 ps, 125 hold cells directly on SRAM inputs, at most 3 on one
+     - Each SRAM taps the register tree above its own registers and leads them by its
+       clock gate, the tree below it and, for a bank, a branch buffer, so the derates act
+       only below the tap ("Lupus-EFT plan", SRAM clock window). Every SRAM input keeps
+       room for two hold cells in the channel as a reserve.
+     - Own check sram_clock on route-branch-i: offsets 46.5 to 70.0 ps at FF inside the
+       window of 16 to 179 ps, worst SRAM input hold +22.5 ps at FF, no hold cell on an
+       SRAM input
    * - R9
      - The 49,500 synthesized cells grow by scan-shift hold buffers (about 3,200),
        the clock tree, port buffers and repair to about 57,000 placed at 16 tracks.
