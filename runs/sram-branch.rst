@@ -158,6 +158,20 @@ the sign-off extraction before it repairs anything.
      - 5
      - 826
      - -12.8 ps
+   * - route-branch-g
+     - matched chains on BUFx12
+     - 496
+     - 38
+     - 7
+     - 541
+     - -9.9 ps
+   * - route-branch-i
+     - scan chain ends moved off the branches (release 1.1)
+     - 471
+     - 37
+     - 7
+     - 515
+     - -12.4 ps
 
 Sign-off's timing of route-branch-a (``--only slack,electrical,clocks``) found three
 things that the flow had not:
@@ -173,6 +187,13 @@ things that the flow had not:
 * 20 clock pins had a slew of up to 85.1 ps at TT, against 60 ps: the ungated registers
   of banks 0 and 1 on a matched chain of ``BUFx4``. The chain now takes the tree's
   ``BUFx12``.
+
+Sign-off's timing of route-branch-f passed slack and electrical, but its clocks check found
+six chain ends behind the bank branches more than 50 ps after the registers' mean at SS
+(own check clock_tree, +53.4 ps at ``u_bank_0.write_data[238]``). Without the branch buffer
+(route-branch-h, not kept), the tap drove the SRAM pin and the gates on one net, the SRAMs
+led by only 21 to 34 ps at FF, and the tree stage put 971 of its 2,250 hold cells on SRAM
+inputs, so the branch stays and route-branch-i moves those chain ends instead.
 
 The ECO of route-branch-e repaired two misses with 429 cells, because the router's hold
 repair also pads ends that meet the margin narrowly. With the hook that keeps it to the
