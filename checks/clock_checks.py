@@ -73,7 +73,7 @@ def read_report(check, path):
                 elif fields[0] == "PORT":
                     report["ports"].setdefault(fields[2].replace("\\", ""), set()).add(fields[1])
                 elif fields[0] == "HOLD":
-                    report["hold"].append((fields[1], float(fields[2]), int(fields[3]), int(fields[4])))
+                    report["hold"].append((fields[1], float(fields[2])))
                 elif fields[0] == "OWN":
                     sram, side, pin = fields[1:4]
                     report["own"].setdefault(sram.replace("\\", ""), {}).setdefault(side, []).append(
@@ -122,11 +122,12 @@ def sram_clock(args):
             fail(check, f"cannot read window {text}")
     problems = []
     summary = []
+    reports = {}
     for corner in ("FF", "SS"):
         if corner not in windows:
             fail(check, f"no window given for {corner}")
         low, high = windows[corner]
-        report = read_report(check, paths[corner])
+        report = reports[corner] = read_report(check, paths[corner])
         srams = {instance_of(pin): pin for clock, kind, pin, *_ in report["sinks"] if clock == "clk" and kind == "SRAM"}
         if not srams:
             fail(check, f"no SRAM clock pins at {corner}")
@@ -152,14 +153,14 @@ def sram_clock(args):
                   + ", ".join(figures))
         summary.append(f"{min(offsets):.1f} to {max(offsets):.1f} ps at {corner} (window {low:.0f} to {high:.0f})")
 
-    report = read_report(check, paths["FF"])
+    report = reports["FF"]
     constrained = [entry for entry in report["hold"] if math.isfinite(entry[1]) and abs(entry[1]) < 1e20]
     if not report["hold"]:
         fail(check, "no SRAM input pins in the report")
     if not constrained:
         problems.append("no SRAM input has a hold check")
     negative = [entry for entry in constrained if entry[1] < 0.0]
-    for pin, slack, _, _ in sorted(negative, key=lambda entry: entry[1])[:10]:
+    for pin, slack in sorted(negative, key=lambda entry: entry[1])[:10]:
         print(f"{check}: hold slack {slack:.1f} ps at {pin}")
     if negative:
         problems.append(f"{len(negative)} SRAM inputs with negative hold slack at FF")

@@ -120,51 +120,20 @@ foreach bterm [$block getBTerms] {
 }
 
 # HOLD AT THE SRAM INPUTS
-# Slack of the early path into each SRAM input, and the buffers and delay cells between
-# it and its driving logic.
+# Slack of the early path into each SRAM input.
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
       continue
     }
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
-    set pin [get_pins $pin_name]
-    set slack [get_property $pin slack_min]
-    set buffers 0
-    set named 0
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 50} {incr depth} {
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      set master [[$driver getMaster] getName]
-      if {![regexp {^(BUF|HB|DLY)} $master]} {
-        break
-      }
-      incr buffers
-      if {[string match -nocase hold* [$driver getName]] || [string match HB* $master]} {
-        incr named
-      }
-      set net [[$driver findITerm A] getNet]
-      if {$net eq "NULL"} {
-        break
-      }
-    }
-    puts $out "HOLD $pin_name $slack $buffers $named"
+    puts $out "HOLD $pin_name [get_property [get_pins $pin_name] slack_min]"
   }
 }
+
 # OWN REGISTERS OF EACH SRAM
 # Those whose outputs reach its inputs, and those that its read data reaches.
 foreach inst [$block getInsts] {
