@@ -324,6 +324,15 @@ Each run has its own record in this folder.
      - 18
      - 0
      - 37,848
+   * - release-try-11
+     - c885416 (layout route-branch-i)
+     - whole sign-off with ``--release`` and ``--record`` together, refused at once
+     - not run
+     - not run
+     - not run
+     - 1
+     - 0
+     - not taken
    * - signoff-record-11
      - c885416 (layout route-branch-i)
      - whole sign-off with ``--record`` and the own checks
