@@ -117,6 +117,34 @@ views-tables: views
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# ECO SOURCES
+# The change after release 1.1 is a patch on the RTL and one on the testbench and reference
+# model. Make applies both to a copy, so the files at the root, the locked testbench among
+# them, stay those of 1.1 and still rebuild its database.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/lupus_eft-eco.toml
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_SRC)/design.json
+
+$(STAMP_DIR)/eco_src.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES) eco/design_json.py \
+	  | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch_file || { rm -rf $(ECO_SRC); exit 1; }; done
+	python3 eco/design_json.py --source $(ECO_SRC) --out $@
+
+eco-bench: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
 # PROTOCOL MODELS
 model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }

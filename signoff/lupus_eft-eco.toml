@@ -1,0 +1,8 @@
+include = ["signoff/lupus_eft.limits.toml", "signoff/lupus_eft.common.toml"]
+name = "lupus_eft-eco"
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/synth/lupus_eft.v"
+def = "build/eco/pnr/final.def"
+gds = "build/eco/pnr/final.gds"
