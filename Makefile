@@ -13,6 +13,14 @@ PLACED_NETLIST ?= $(BUILD)/pnr/6_place.v
 FINAL_DEF ?= $(BUILD)/pnr/final.def
 FLOORPLAN_CHECK ?=
 
+# The change after release 1.1 is built from a patched copy of the RTL and testbench, whose
+# make include is in tools/ with the rest of the flow.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/lupus_eft-eco.toml
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
 .PHONY: all synth place eq early check-floorplan bench model signoff test checks checks-bad FORCE
 all: synth
 
@@ -57,11 +65,13 @@ check-floorplan: $(PLACED_DEF)
 # without the set_driving_cell lines, which would count the port driver into every arc of the
 # model, and a session of the sign-off timer for each mode's standalone SDC.
 VIEW_TIMER ?= sta
-VIEW_DIR := $(BUILD)/views
+# They are the hand-off of the ECO'd database unless VIEW_PNR_DIR names another layout folder.
+VIEW_PNR_DIR ?= $(ECO_PNR_DIR)
+VIEW_DIR ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_SOURCES := $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef \
-  $(PNR_DIR)/final.gds $(PNR_DIR)/scan_chains.csv $(PNR_DIR)/slices.csv
+VIEW_SOURCES := $(VIEW_PNR_DIR)/final.odb $(VIEW_PNR_DIR)/final.def $(VIEW_PNR_DIR)/final.v $(VIEW_PNR_DIR)/final.spef \
+  $(VIEW_PNR_DIR)/final.gds $(VIEW_PNR_DIR)/scan_chains.csv $(VIEW_PNR_DIR)/slices.csv
 VIEW_SCRIPTS := flow/views.tcl flow/views_sdc.tcl flow/views_post.py flow/setup.tcl flow/corners.tcl flow/slices.tcl \
   $(wildcard constraints/*.sdc)
 VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.gds $(VIEW_DIR)/lupus_eft.v \
@@ -73,34 +83,34 @@ VIEW_FILES := $(VIEW_DIR)/lupus_eft.lef $(VIEW_DIR)/lupus_eft.gds $(VIEW_DIR)/lu
 .PHONY: views
 views: $(VIEW_DIR)/views.done
 
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
+
 # A missing final database or GDS is built by the flow; one that is there is taken as it is.
-$(STAMP_DIR)/views.hash: FORCE | $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES))
+$(STAMP_DIR)/$(notdir $(VIEW_DIR)).hash: FORCE | $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES))
 	@mkdir -p $(@D)
 	@sha256sum $(VIEW_SOURCES) $(VIEW_SCRIPTS) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
-
-$(VIEW_DIR)/views.done: $(STAMP_DIR)/views.hash
+$(VIEW_DIR)/views.done: $(STAMP_DIR)/$(notdir $(VIEW_DIR)).hash
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)/sdc $(VIEW_DIR)/slices
 	@for sdc in constraints/*.sdc; do grep -v '^set_driving_cell' $$sdc > $(VIEW_DIR)/sdc/$$(basename $$sdc); done
 	@for corner in $(VIEW_CORNERS); do \
-	  cp $(PNR_DIR)/final.spef $(VIEW_DIR)/lupus_eft_$$corner.spef || exit 1; \
+	  cp $(VIEW_PNR_DIR)/final.spef $(VIEW_DIR)/lupus_eft_$$corner.spef || exit 1; \
 	  echo "views: model at $$corner"; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
+	  PNR_DIR=$(VIEW_PNR_DIR) VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) $(PNR_TOOL) -threads $(PNR_THREADS) -no_init -exit flow/views.tcl \
 	    > $(VIEW_DIR)/views_model_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_model_$$corner.log; exit 1; }; \
 	  for mode in $(VIEW_MODES); do \
 	    echo "views: $$mode SDC at $$corner"; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(VIEW_TIMER) -no_init -exit flow/views_sdc.tcl \
+	    PNR_DIR=$(VIEW_PNR_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEW_DIR) $(VIEW_TIMER) -no_init -exit flow/views_sdc.tcl \
 	      > $(VIEW_DIR)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	python3 flow/views_post.py --view-dir $(VIEW_DIR) --def $(PNR_DIR)/final.def --corners $(VIEW_CORNERS) \
+	python3 flow/views_post.py --view-dir $(VIEW_DIR) --def $(VIEW_PNR_DIR)/final.def --corners $(VIEW_CORNERS) \
 	  --modes $(VIEW_MODES)
-	cp $(PNR_DIR)/final.gds $(VIEW_DIR)/lupus_eft.gds
-	cp $(PNR_DIR)/final.v $(VIEW_DIR)/lupus_eft.v
-	cp $(PNR_DIR)/scan_chains.csv $(VIEW_DIR)/scan_chains.csv
-	cp flow/slices.tcl flow/setup.tcl $(PNR_DIR)/slices.csv $(VIEW_DIR)/slices/
+	cp $(VIEW_PNR_DIR)/final.gds $(VIEW_DIR)/lupus_eft.gds
+	cp $(VIEW_PNR_DIR)/final.v $(VIEW_DIR)/lupus_eft.v
+	cp $(VIEW_PNR_DIR)/scan_chains.csv $(VIEW_DIR)/scan_chains.csv
+	cp flow/slices.tcl flow/setup.tcl $(VIEW_PNR_DIR)/slices.csv $(VIEW_DIR)/slices/
 	@for file in $(VIEW_FILES); do [ -s $$file ] || { echo "views: $$file missing"; exit 1; }; done
 	@touch $@
 
@@ -121,11 +131,6 @@ bench:
 # The change after release 1.1 is a patch on the RTL and one on the testbench and reference
 # model. Make applies both to a copy, so the files at the root, the locked testbench among
 # them, stay those of 1.1 and still rebuild its database.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_CONFIG := signoff/lupus_eft-eco.toml
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 .PHONY: eco-src eco-bench
 eco-src: $(ECO_SRC)/design.json
@@ -151,28 +156,64 @@ model:
 	$(MAKE) -C model
 
 # SIGN-OFF
-# The whole run and the own checks, whose failures are the next work as well. The checks
-# (with the hand-off views that one of them reads) run beside the whole run on a few cores
-# and print their log at the end. SIGNOFF_FLAGS=--record writes the run's main figures to
-# runs/signoff.csv. The run's power is then split by group.
-# Both runs start in sessions of their own, so that a stop reaches every tool under them:
-# an interrupt, a kill of make (which passes TERM on to this shell) or a time-out ends both
-# groups before the recipe exits. Neither is left writing into the build folder.
+# Both levels of the build: lupus_eft on the final database of release 1.1, and lupus_eft-eco
+# on the database that the ECO stages make from it. The own checks run on each database in
+# turn beside the whole runs, with the hand-off views that one of them reads, and print their
+# logs at the end; their failures are the next work as well. SIGNOFF_FLAGS=--record writes
+# each run's main figures to runs/signoff.csv, so the two runs then go one after the other
+# and never write the file at the same time. Each run's power is then split by group.
+# A second make signoff in the same build folder is refused while the first holds its lock:
+# two runs in one folder spoil each other's checks. Every run starts in a session of its
+# own, so that a stop reaches every tool under them: an interrupt, a kill of make (which
+# passes TERM on to this shell) or a time-out ends every group before the recipe exits, and
+# none is left writing into the build folder.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 11
-signoff: $(FINAL_DEF) $(BUILD)/pnr/final.gds
-	status=0; start=$$(date +%s); checks=; run=; \
-	stop() { for group in $$checks $$run; do kill -TERM -- -$$group 2>/dev/null; done; wait; }; \
+SIGNOFF_CORES ?= 6
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+.PHONY: signoff-locked checks-both checks-eco
+signoff:
+	@mkdir -p $(BUILD)
+	@exec 9> $(SIGNOFF_LOCK); \
+	if ! flock -n 9; then echo "signoff: another make signoff holds $(BUILD), so this one does not start"; exit 1; fi; \
+	$(MAKE) --no-print-directory signoff-locked
+
+signoff-locked: $(FINAL_DEF) $(BUILD)/pnr/final.gds $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
+	status=0; start=$$(date +%s); groups=; \
+	minutes() { echo $$(( ($$(date +%s) - start) / 60 )); }; \
+	stop() { for group in $$groups; do kill -TERM -- -$$group 2>/dev/null; done; wait; }; \
 	trap stop EXIT; trap 'exit 130' INT; trap 'exit 143' TERM; trap 'exit 129' HUP; \
-	setsid $(MAKE) --no-print-directory checks < /dev/null > $(BUILD)/checks.log 2>&1 & checks=$$!; \
-	setsid $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full < /dev/null & run=$$!; \
-	wait $$run || status=1; run=; \
-	echo "signoff: whole run ended after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	setsid $(MAKE) --no-print-directory checks-both < /dev/null > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	groups=$$checks; \
+	setsid $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full < /dev/null & \
+	release=$$!; groups="$$groups $$release"; \
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) \
+	  wait $$release || status=1; release=; echo "signoff: lupus_eft ended after $$(minutes) minutes";; esac; \
+	setsid $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-eco < /dev/null & \
+	eco=$$!; groups="$$groups $$eco"; \
+	if [ -n "$$release" ]; then wait $$release || status=1; echo "signoff: lupus_eft ended after $$(minutes) minutes"; fi; \
+	wait $$eco || status=1; echo "signoff: lupus_eft-eco ended after $$(minutes) minutes"; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
-	wait $$checks || status=1; checks=; \
+	$(MAKE) --no-print-directory power-groups POWER_INSTANCES=$(BUILD)/signoff-eco/power/instances.tsv \
+	  FINAL_DEF=$(ECO_PNR_DIR)/final.def POWER_CHANGE=$(ECO_PNR_DIR)/change_cells.txt || status=1; \
+	wait $$checks || status=1; groups=; \
 	cat $(BUILD)/checks.log; \
-	echo "signoff: whole run and own checks took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	echo "signoff: whole runs and own checks took $$(minutes) minutes"; \
 	exit $$status
+
+# The own checks of release 1.1's database, with its views in a folder of their own, and then
+# those of the ECO'd database, with the hand-off views.
+checks-both:
+	@status=0; \
+	echo "##### own checks of lupus_eft (release 1.1 database)"; \
+	$(MAKE) --no-print-directory checks VIEW_PNR_DIR=$(PNR_DIR) VIEW_DIR=$(BUILD)/views-11 \
+	  CHECK_VIEWS=$(BUILD)/views-11 CHECK_DIR=$(BUILD)/checks-11 || status=1; \
+	echo "##### own checks of lupus_eft-eco (ECO database)"; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
+checks-eco: $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def
+	$(MAKE) --no-print-directory checks FINAL_DEF=$(ECO_PNR_DIR)/final.def CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.csv \
+	  SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" CHECK_DIR=$(BUILD)/checks-eco
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.

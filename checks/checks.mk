@@ -158,9 +158,10 @@ checks-bad: $(CELL_MODELS)
 # POWER BY GROUP
 # Sign-off's power at the workload split by group, from the whole run's table of instances.
 POWER_INSTANCES ?= $(BUILD)/signoff-full/power/instances.tsv
+POWER_CHANGE ?=
 .PHONY: power-groups
 power-groups:
 	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(FINAL_DEF) \
-	  --limits signoff/lupus_eft.limits.toml \
+	  --limits signoff/lupus_eft.limits.toml $(if $(POWER_CHANGE),--change $(POWER_CHANGE)) \
 	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(dir $(POWER_INSTANCES))../report.json)
