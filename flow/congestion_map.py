@@ -70,6 +70,20 @@ def read_demand(guide_path, gcell):
     return demand
 
 
+# Guides of the named nets, as rectangles in database units.
+def read_net_guides(guide_path, names):
+    boxes = defaultdict(list)
+    with open(guide_path) as handle:
+        net = None
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 1 and fields[0] not in "()":
+                net = fields[0] if fields[0] in names else None
+            elif net and len(fields) == 5 and fields[4] in LAYERS:
+                boxes[net].append(tuple(int(v) for v in fields[:4]))
+    return boxes
+
+
 def usage_map(demand, die, macros, gcell_um, dbu_gcell):
     columns = int(die[0] / gcell_um) + 1
     rows = int(die[1] / gcell_um) + 1
@@ -117,7 +131,7 @@ def write_png(path, pixels):
         handle.write(chunk(b"IEND", b""))
 
 
-def draw(path, usage, macros, gcell_um, scale):
+def draw(path, usage, macros, gcell_um, scale, net_boxes=(), dbu=1000):
     rows = len(usage)
     columns = len(usage[0])
     pixels = []
@@ -135,6 +149,17 @@ def draw(path, usage, macros, gcell_um, scale):
             for x in (left, right - 1):
                 if 0 <= x < columns * scale:
                     pixels[y][x] = (160, 160, 160)
+    # Named nets in magenta, one pixel wide along their guides.
+    for x1, y1, x2, y2 in net_boxes:
+        left, right = int(x1 / dbu / gcell_um * scale), int(x2 / dbu / gcell_um * scale)
+        top, bottom = int((rows - y2 / dbu / gcell_um) * scale), int((rows - y1 / dbu / gcell_um) * scale)
+        middle_x, middle_y = (left + right) // 2, (top + bottom) // 2
+        for x in range(max(left, 0), min(max(right, left + 1), columns * scale)):
+            if 0 <= middle_y < rows * scale:
+                pixels[middle_y][x] = (255, 0, 255)
+        for y in range(max(top, 0), min(max(bottom, top + 1), rows * scale)):
+            if 0 <= middle_x < columns * scale:
+                pixels[y][middle_x] = (255, 0, 255)
     write_png(path, pixels)
 
 
@@ -148,6 +173,7 @@ def main():
     parser.add_argument("--scale", type=int, default=2, help="pixels a gcell")
     parser.add_argument("--png", required=True)
     parser.add_argument("--top", type=int, default=10)
+    parser.add_argument("--nets", help="file of net names, one a line, whose guides are drawn over the map")
     args = parser.parse_args()
 
     die, macros = read_die_and_macros(args.def_path, args.lef)
@@ -158,7 +184,15 @@ def main():
         raise SystemExit("congestion map: no wires in " + args.guide)
     gcell_um = args.gcell / args.dbu
     usage = usage_map(demand, die, macros, gcell_um, args.gcell * 1000 // args.dbu)
-    draw(args.png, usage, macros, gcell_um, args.scale)
+    net_boxes = {}
+    if args.nets:
+        names = {line.strip() for line in open(args.nets) if line.strip()}
+        net_boxes = read_net_guides(args.guide, names)
+        missing = names - set(net_boxes)
+        if missing:
+            raise SystemExit(f"congestion map: no guides for {len(missing)} nets, such as {sorted(missing)[0]}")
+    draw(args.png, usage, macros, gcell_um, args.scale, [box for boxes in net_boxes.values() for box in boxes],
+         args.dbu)
 
     cells = sorted(((value, column, row) for row, line in enumerate(usage) for column, value in enumerate(line)),
                    reverse=True)
@@ -168,6 +202,17 @@ def main():
         print(f"CONGESTION gcells above {bound:.0%}: {100 * share:.2f}%")
     for value, column, row in cells[:args.top]:
         print(f"CONGESTION {value:.0%} at ({column * gcell_um:.1f}, {row * gcell_um:.1f}) um")
+    for name, boxes in sorted(net_boxes.items()):
+        x1 = min(box[0] for box in boxes) / args.dbu
+        y1 = min(box[1] for box in boxes) / args.dbu
+        x2 = max(box[2] for box in boxes) / args.dbu
+        y2 = max(box[3] for box in boxes) / args.dbu
+        peak = max(usage[row][column]
+                   for box in boxes
+                   for row in range(int(box[1] / args.dbu / gcell_um), int((box[3] - 1) / args.dbu / gcell_um) + 1)
+                   for column in range(int(box[0] / args.dbu / gcell_um), int((box[2] - 1) / args.dbu / gcell_um) + 1)
+                   if row < len(usage) and column < len(usage[0]))
+        print(f"CONGESTION net {name} from ({x1:.1f}, {y1:.1f}) to ({x2:.1f}, {y2:.1f}) um, fullest gcell {peak:.0%}")
 
 
 if __name__ == "__main__":

@@ -170,7 +170,7 @@ proc read_touched {path} {
 # shapes that the route must keep clear of. Then the touched nets lose their
 # wires, the global route updates their guides, and the detailed route
 # continues from the wires left standing.
-proc route_touched {names stage} {
+proc route_touched {names stage {guide ""}} {
   set block [ord::get_db_block]
   filler_placement [fill_cells]
   check_placement -verbose
@@ -187,6 +187,9 @@ proc route_touched {names stage} {
     }
   }
   global_route -end_incremental
+  if {$guide ne ""} {
+    write_guides $guide
+  }
   detailed_route -output_drc $::reports/${stage}_drc.rpt -verbose 1
   detailed_route -check_only -output_drc $::reports/${stage}_drc_check.rpt
   set markers [count_markers $::reports/${stage}_drc_check.rpt]
