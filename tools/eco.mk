@@ -63,3 +63,18 @@ $(ECO_PNR_DIR)/final.gds: $(STAMP_DIR)/eco_gds.hash | $(ECO_PNR_DIR)/final.odb
 .PHONY: eco-synth eco
 eco-synth: $(ECO_NETLIST)
 eco: $(ECO_NETLIST) $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.v
+
+# The ECO route's use of each gcell, with the nets that the change touched drawn over it.
+$(ECO_PNR_DIR)/held_route_congestion.png: $(ECO_PNR_DIR)/held_route.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --guide $(ECO_PNR_DIR)/held_route.guide --def $(ECO_PNR_DIR)/held_route.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --nets $(ECO_PNR_DIR)/reports/held_change_nets.txt --png $@ > $(ECO_PNR_DIR)/held_route_congestion.txt \
+	  || { rm -f $@; exit 1; }
+	@grep -v ' net ' $(ECO_PNR_DIR)/held_route_congestion.txt
+
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.odb flow/picture.tcl
+	PNR_DIR=$(ECO_PNR_DIR) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/picture.tcl \
+	  > $(ECO_PNR_DIR)/picture_final.log 2>&1 || { rm -f $@; tail -20 $(ECO_PNR_DIR)/picture_final.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/final.png $(ECO_PNR_DIR)/held_route_congestion.png
