@@ -148,7 +148,7 @@ $(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
 	python3 eco/design_json.py --source $(ECO_SRC) --out $@
 
 eco-bench: $(ECO_SRC)/design.json
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff-eco-bench
 
 # PROTOCOL MODELS
 model:
@@ -217,7 +217,7 @@ checks-eco: $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS ?= ci-bench place eq early check-floorplan
+TEST_STEPS ?= ci-bench eco-bench place eq early check-floorplan
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
