@@ -473,9 +473,9 @@ and ignore writes.
      - spawns refused for want of an entry, saturating, read only
    * - 0x12
      - ``STAT_FLAGS``
+     - 1:0
      - 0
-     - 0
-     - 1 once the core holds a configuration, read only
+     - bit 0: 1 once the core holds a configuration, bit 1: ``HELD``, read only
 
 The core works on its own copy of registers 0x00 to 0x06. It loads the copy by a
 request and acknowledge handshake after its own reset and after every ring write to
@@ -487,6 +487,16 @@ is otherwise harmless. A testbench that needs one value waits 100 cycles.
 The status registers are copied back to the ring domain the same way, continuously,
 so a read returns a value at most 20 ``ring_clk`` cycles old.
 
+From release 1.2 on, ``STAT_FLAGS`` bit 1 is the flag ``HELD``. It is 1 once a phase-0
+cycle has had ``ev_valid`` at 1 and ``ev_ready`` at 0 in a slot that is not a patch
+slot, after the first ``ev_ready`` since the last core reset. These are the slots that
+the report FIFO condition of the slot rule refuses (see Slots). The flag is stated from
+the ports because a testbench can then predict it wherever it observes ``ev_ready``.
+Only the core reset clears the core's flag. The flag reaches the ring by the same copy
+as the other status registers, within the same 20 ``ring_clk`` cycles. A ring reset
+returns the ring's copy to 0, and the next copy shows the core's flag again. Bits 15 to
+2 read 0, and so does bit 1 in release 1.1.
+
 Resets
 ------
 
@@ -497,9 +507,9 @@ Both resets are asserted together at power-up.
 reset one cycle later. An event or warp accepted before the ready falls is discarded
 by the reset. So no port accepts a transfer while the logic behind it is in reset.
 The reset clears the surface (by the clear sweep of 256 cycles after release), the
-tracks, the FIFO (reports in it are lost and ``trk_valid`` falls) and the status
-counters, and the core then loads its configuration from the ring. ``ev_ready`` and
-``warp_ready`` rise when both are done. The ring keeps its registers.
+tracks, the FIFO (reports in it are lost and ``trk_valid`` falls), the status
+counters and ``HELD``, and the core then loads its configuration from the ring.
+``ev_ready`` and ``warp_ready`` rise when both are done. The ring keeps its registers.
 
 ``ring_rst_n`` is sampled like the ring's data, so a frame whose first byte arrives
 in the first cycle after the reset ends is taken. A ring reset alone returns the ring
