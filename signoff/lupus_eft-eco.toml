@@ -26,3 +26,16 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 99
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/held_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_patch_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/held_ring_reset.patch"
+fails = "bench"
