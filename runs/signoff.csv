@@ -13,3 +13,17 @@ lupus_eft,setup_slack_ns,0.080187
 lupus_eft,synth_cells,81529
 lupus_eft,timed_endpoints,66696
 lupus_eft,wire_length_um,1.16727e+06
+lupus_eft-eco,bench_rate_mevps,200.09
+lupus_eft-eco,cell_area_um2,13747.8
+lupus_eft-eco,core_area_um2,68864.3
+lupus_eft-eco,die_area_um2,71738.3
+lupus_eft-eco,excepted_endpoints,480
+lupus_eft-eco,exceptions,12
+lupus_eft-eco,hold_slack_ns,0.00525
+lupus_eft-eco,max_delays_ns,1
+lupus_eft-eco,period_ns,1
+lupus_eft-eco,power_mw,96.7726
+lupus_eft-eco,setup_slack_ns,0.080189
+lupus_eft-eco,synth_cells,84088
+lupus_eft-eco,timed_endpoints,66712
+lupus_eft-eco,wire_length_um,1.16842e+06
