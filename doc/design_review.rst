@@ -240,3 +240,54 @@ unaffected. Its findings:
      - low
      - Reworded.
      - Plan text
+
+Review of the HELD change
+-------------------------
+
+The plan of release 1.2's change (STAT_FLAGS bit 1, HELD, made as an ECO on the database of
+release 1.1) was reviewed before work began. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - E1
+     - A new bench run for HELD makes thirteen runs, where sign-off's design check allows
+       twelve.
+     - high
+     - HELD is tested inside the existing runs: the backpressure run, the reset run, and
+       a ``STAT_FLAGS`` read at the end of every run.
+     - The patched bench (eco/tb.patch), bench 16 of 16 in run signoff-record-eco
+   * - E2
+     - A variant that keeps the run name ``lupus_eft`` shares the record rows with 1.1;
+       ``[frozen]`` in a shared file would bind the 1.1 run too.
+     - high
+     - The ECO configuration is named ``lupus_eft-eco``; ``[frozen]`` and its goals stand
+       in it alone; the 1.1 configuration keeps ``lupus_eft``.
+     - Rows of ``lupus_eft-eco`` in runs/signoff.csv (run signoff-record-eco)
+   * - E3
+     - The new logic loads existing nets, so an existing path can fail hold (+5.2 ps in
+       1.1), and repairing only new paths cannot close.
+     - medium
+     - Every path that fails after the change is repaired, new or existing, with added
+       cells only, counted in the change's budget.
+     - Run eco-held: repair stage found no failing path, 0 repair cells
+   * - E4
+     - A refusal "by the FIFO condition alone" is not predictable from the ports, and a
+       ring reset returns every ring register to its reset value.
+     - medium
+     - HELD is defined from the ports, outside patch slots, after the first ``ev_ready``;
+       the ring's copy returns to 0 at a ring reset and shows the core's flag again.
+     - Backpressure and reset runs; fault "HELD cleared by a ring reset"
+   * - E5
+     - Sign-off draws its mutants over the whole RTL, so mutants on the new logic cannot
+       be counted.
+     - medium
+     - The ECO configuration lists three faults that must fail ``bench``; the mutants
+       check passes on the patched RTL.
+     - faults 3 of 3 and mutants 2 of 2 in run signoff-record-eco
