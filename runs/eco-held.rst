@@ -107,3 +107,14 @@ synthesized cells, rate 200.09 Mev/s. Equivalence of the ECO netlist with the pa
 passed in the run (equiv, rtl with scan_en 0). The own checks (``make checks-eco``, same
 build) passed 9 of 9: scan shift 9 chains, 15,396 flops; SRAM clock 46.5 to 70.0 ps at FF;
 clock tree; scan_en; slices 7,480; views within 0.96 ps.
+
+Guard against a second sign-off in one build
+--------------------------------------------
+
+On commit 998a6dd, in a clone with ``build/`` empty, a first ``make signoff`` was started
+(it began synthesis), and a second one eight seconds later refused at once::
+
+    signoff: another make signoff holds build, so this one does not start
+    make: *** [Makefile:176: signoff] Error 1
+
+The first was then stopped.
