@@ -118,3 +118,14 @@ On commit 998a6dd, in a clone with ``build/`` empty, a first ``make signoff`` wa
     make: *** [Makefile:176: signoff] Error 1
 
 The first was then stopped.
+
+Release tries on commit 998a6dd
+-------------------------------
+
+Both ran with ``signoff run`` on the build of run eco-held, not through ``make signoff``.
+``signoff run signoff/lupus_eft-eco.toml --release -j 8`` passed lock, size, placement,
+structure, grid, design, crossings, frozen and equiv, and was then killed by the machine's
+out-of-memory killer (13.6 GB resident) after 7 minutes. ``signoff run
+signoff/lupus_eft.toml --release -j 6`` beside it ended with SIGNOFF FAIL: 27 passed,
+record 16 of 16 equal to the 1.1 rows, and drc and lvs in error because
+``build/pnr/final.gds`` had not been built. Neither was repeated.
