@@ -94,8 +94,8 @@ congestion_eco_held.png, the ECO nets in magenta) and the same script on the rou
 database of release 1.1 (congestion_route_11.png). Both give gcells above 80% 9.74%, above
 90% 5.10%, above 100% 1.86%. The fullest gcells (145%) lie at (379.6, 36.5), (378.5, 37.0),
 (166.4, 32.5) and (160.2, 34.2) um, all at y 32 to 45 um along the bottom edges of the
-banks. The ECO's nets run in the hub's north band, x 47 to 302 um, y 98 to 131 um; their
-fullest gcell is 70%.
+banks. The ECO's nets run in the hub's north band, x 47 to 302 um, y 98 to 132 um (49 nets); their
+fullest gcell is 77%.
 
 Sign-off
 --------

@@ -352,3 +352,41 @@ Each run has its own record in this folder.
      - 0
      - 37,645 (sign-off)
 
+   * - eco-held
+     - 480a66c (ECO on layout route-branch-i, built from an empty build)
+     - ECO stages to final and GDS (HELD change)
+     - +67.1 (flow)
+     - 0
+     - +4.2 (flow)
+     - not read
+     - 0 (router markers)
+     - 37,853 (flow, taps included)
+   * - signoff-record-eco
+     - 480a66c (layout eco-held)
+     - whole sign-off of lupus_eft-eco with ``--record``, by ``signoff run``
+     - +80.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - not read
+     - 0
+     - 37,648 (sign-off)
+   * - signoff-release-eco-try
+     - 998a6dd (layout eco-held)
+     - whole sign-off of lupus_eft-eco with ``--release``, killed by the out-of-memory
+       killer after 7 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - not reached
+   * - signoff-release-11-try
+     - 998a6dd (layout route-branch-i, from the eco-held build)
+     - whole sign-off of lupus_eft with ``--release``: SIGNOFF FAIL, drc and lvs in error
+       for want of the 1.1 GDS
+     - +80.2 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - not read
+     - error (no GDS)
+     - 37,645 (sign-off)
