@@ -120,7 +120,7 @@ $(VIEW_DIR)/views.done: $(STAMP_DIR)/$(notdir $(VIEW_DIR)).hash
 VIEW_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)
 .PHONY: views-tables
 views-tables: views
-	python3 flow/views_tables.py --views $(VIEW_DIR) --doc doc/integration.rst --checks $(BUILD)/checks/views \
+	python3 flow/views_tables.py --views $(VIEW_DIR) --doc doc/integration.rst --checks $(CHECK_DIR)/views \
 	  --layout "the routed layout of commit $(VIEW_LAYOUT_COMMIT)"
 
 # TESTBENCH
@@ -159,16 +159,17 @@ model:
 # Both levels of the build: lupus_eft on the final database of release 1.1, and lupus_eft-eco
 # on the database that the ECO stages make from it. The own checks run on each database in
 # turn beside the whole runs, with the hand-off views that one of them reads, and print their
-# logs at the end; their failures are the next work as well. SIGNOFF_FLAGS=--record writes
-# each run's main figures to runs/signoff.csv, so the two runs then go one after the other
-# and never write the file at the same time. Each run's power is then split by group.
+# logs at the end; their failures are the next work as well. The two whole runs go one after
+# the other in every mode: side by side they once needed more memory than the machine has
+# (runs/eco-held.rst), and under SIGNOFF_FLAGS=--record they never write runs/signoff.csv at
+# the same time. Each run's power is then split by group.
 # A second make signoff in the same build folder is refused while the first holds its lock:
 # two runs in one folder spoil each other's checks. Every run starts in a session of its
 # own, so that a stop reaches every tool under them: an interrupt, a kill of make (which
 # passes TERM on to this shell) or a time-out ends every group before the recipe exits, and
 # none is left writing into the build folder.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 6
+SIGNOFF_CORES ?= 8
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 .PHONY: signoff-locked checks-both checks-eco
 signoff:
@@ -186,15 +187,13 @@ signoff-locked: $(FINAL_DEF) $(BUILD)/pnr/final.gds $(ECO_NETLIST) $(ECO_PNR_DIR
 	groups=$$checks; \
 	setsid $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full < /dev/null & \
 	release=$$!; groups="$$groups $$release"; \
-	case " $(SIGNOFF_FLAGS) " in *" --record "*) \
-	  wait $$release || status=1; release=; echo "signoff: lupus_eft ended after $$(minutes) minutes";; esac; \
+	wait $$release || status=1; echo "signoff: lupus_eft ended after $$(minutes) minutes"; \
 	setsid $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-eco < /dev/null & \
 	eco=$$!; groups="$$groups $$eco"; \
-	if [ -n "$$release" ]; then wait $$release || status=1; echo "signoff: lupus_eft ended after $$(minutes) minutes"; fi; \
 	wait $$eco || status=1; echo "signoff: lupus_eft-eco ended after $$(minutes) minutes"; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
 	$(MAKE) --no-print-directory power-groups POWER_INSTANCES=$(BUILD)/signoff-eco/power/instances.tsv \
-	  FINAL_DEF=$(ECO_PNR_DIR)/final.def POWER_CHANGE=$(ECO_PNR_DIR)/change_cells.txt || status=1; \
+	  POWER_DEF=$(ECO_PNR_DIR)/final.def POWER_CHANGE=$(ECO_PNR_DIR)/change_cells.txt || status=1; \
 	wait $$checks || status=1; groups=; \
 	cat $(BUILD)/checks.log; \
 	echo "signoff: whole runs and own checks took $$(minutes) minutes"; \
@@ -212,8 +211,8 @@ checks-both:
 	exit $$status
 
 checks-eco: $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def
-	$(MAKE) --no-print-directory checks FINAL_DEF=$(ECO_PNR_DIR)/final.def CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.csv \
-	  SYNTH_NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" CHECK_DIR=$(BUILD)/checks-eco
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.csv \
+	  CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL_FILES)" CHECK_DIR=$(BUILD)/checks-eco
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.

@@ -2,7 +2,11 @@
 # Targets that sign-off does not measure. Each script prints one PASS or FAIL line with its figure
 # and exits non-zero when the check fails or cannot run. The Makefile sets BUILD, RTL_FILES,
 # SYNTH_NETLIST, PLACED_DEF and FINAL_DEF, and the simulator's make include sets SIM_COMMAND.
+# The checks read them through the CHECK_ names, which a make of the ECO'd database sets to its
+# own files, so that the flow's rules for the release's files stay as they are.
 CHECK_DIR := $(BUILD)/checks
+CHECK_RTL ?= $(RTL_FILES)
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 CHECK_DEF ?= $(FINAL_DEF)
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/pnr/2_scan_swap.def
@@ -12,8 +16,8 @@ CHECK_SDC ?= constraints/func.sdc
 
 # The clock checks read the routed layout with its parasitics once it exists, the tree's before.
 CHECK_CTS_DEF ?= $(BUILD)/pnr/7_cts.def
-CHECK_CLOCK_DEF ?= $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(CHECK_CTS_DEF))
-CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(wildcard $(FINAL_DEF:.def=.spef)))
+CHECK_CLOCK_DEF ?= $(if $(wildcard $(CHECK_DEF)),$(CHECK_DEF),$(CHECK_CTS_DEF))
+CHECK_SPEF ?= $(if $(wildcard $(CHECK_DEF)),$(wildcard $(CHECK_DEF:.def=.spef)))
 CLOCK_WORK = $(CHECK_DIR)/clock/$(basename $(notdir $(1)))
 
 CELL_MODELS := $(CHECK_DIR)/models/cells.v
@@ -44,14 +48,14 @@ check-scan-shift:
 
 # X PROPAGATION
 check-xprop: $(CELL_MODELS)
-	python3 checks/xprop.py $(RTL_FILES) --cells $(CELL_MODELS) --label RTL \
+	python3 checks/xprop.py $(CHECK_RTL) --cells $(CELL_MODELS) --label RTL \
 	  --work $(CHECK_DIR)/xprop/rtl --simulator '$(SIM_COMMAND)'
-	python3 checks/xprop.py $(SYNTH_NETLIST) --cells $(CELL_MODELS) --label "synthesized netlist" \
+	python3 checks/xprop.py $(CHECK_NETLIST) --cells $(CELL_MODELS) --label "synthesized netlist" \
 	  --work $(CHECK_DIR)/xprop/synth --simulator '$(SIM_COMMAND)'
 
 # THRESHOLD VOLTAGE
 check-slvt-share:
-	python3 checks/slvt_share.py $(SYNTH_NETLIST)
+	python3 checks/slvt_share.py $(CHECK_NETLIST)
 	python3 checks/slvt_share.py $(CHECK_DEF)
 
 # FLOORPLAN
@@ -122,10 +126,10 @@ checks-bad: $(CELL_MODELS)
 	  python3 checks/scan_shift.py --netlist $(BAD_DIR)/broken_link.v --chains $(CHECK_CHAINS) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/scan_shift_broken --simulator '$(SIM_COMMAND)')
 	@$(call expect_fail,xprop,ev_ready unknown in,\
-	  python3 checks/xprop.py $$(python3 checks/bad_inputs.py drop-reset $(RTL_FILES) $(BAD_DIR)/rtl) \
+	  python3 checks/xprop.py $$(python3 checks/bad_inputs.py drop-reset $(CHECK_RTL) $(BAD_DIR)/rtl) \
 	  --cells $(CELL_MODELS) --label "RTL without the slot phase reset" --work $(BAD_DIR)/xprop \
 	  --simulator '$(SIM_COMMAND)')
-	@python3 checks/bad_inputs.py raise-slvt $(SYNTH_NETLIST) $(BAD_DIR)/slvt.v
+	@python3 checks/bad_inputs.py raise-slvt $(CHECK_NETLIST) $(BAD_DIR)/slvt.v
 	@$(call expect_fail,slvt_share,FAIL SLVT,python3 checks/slvt_share.py $(BAD_DIR)/slvt.v)
 	@python3 checks/bad_inputs.py shrink-core $(CHECK_FLOORPLAN_DEF) $(BAD_DIR)/small_core.def
 	@$(call expect_fail,utilization,FAIL utilization,\
@@ -159,9 +163,10 @@ checks-bad: $(CELL_MODELS)
 # Sign-off's power at the workload split by group, from the whole run's table of instances.
 POWER_INSTANCES ?= $(BUILD)/signoff-full/power/instances.tsv
 POWER_CHANGE ?=
+POWER_DEF ?= $(FINAL_DEF)
 .PHONY: power-groups
 power-groups:
-	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(FINAL_DEF) \
+	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(POWER_DEF) \
 	  --limits signoff/lupus_eft.limits.toml $(if $(POWER_CHANGE),--change $(POWER_CHANGE)) \
 	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(dir $(POWER_INSTANCES))../report.json)
