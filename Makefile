@@ -211,7 +211,7 @@ checks-both:
 	exit $$status
 
 checks-eco: $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def
-	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.csv \
+	$(MAKE) --no-print-directory checks CHECK_FINAL_DEF=$(ECO_PNR_DIR)/final.def CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.csv \
 	  CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL_FILES)" CHECK_DIR=$(BUILD)/checks-eco
 
 # CI

@@ -3,12 +3,15 @@
 # and exits non-zero when the check fails or cannot run. The Makefile sets BUILD, RTL_FILES,
 # SYNTH_NETLIST, PLACED_DEF and FINAL_DEF, and the simulator's make include sets SIM_COMMAND.
 # The checks read them through the CHECK_ names, which a make of the ECO'd database sets to its
-# own files, so that the flow's rules for the release's files stay as they are.
+# own files, so that the flow's rules for the release's files stay as they are. CHECK_DEF is
+# the layout that the layout checks read (the placed one may stand in), CHECK_FINAL_DEF the
+# routed layout that the clock checks take once it exists.
 CHECK_DIR := $(BUILD)/checks
 CHECK_RTL ?= $(RTL_FILES)
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_PLATFORM ?= /opt/orfs/flow/platforms/asap7
-CHECK_DEF ?= $(FINAL_DEF)
+CHECK_FINAL_DEF ?= $(FINAL_DEF)
+CHECK_DEF ?= $(CHECK_FINAL_DEF)
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/pnr/2_scan_swap.def
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.csv
 CHECK_SLICES ?= $(BUILD)/pnr/slices.csv
@@ -16,8 +19,8 @@ CHECK_SDC ?= constraints/func.sdc
 
 # The clock checks read the routed layout with its parasitics once it exists, the tree's before.
 CHECK_CTS_DEF ?= $(BUILD)/pnr/7_cts.def
-CHECK_CLOCK_DEF ?= $(if $(wildcard $(CHECK_DEF)),$(CHECK_DEF),$(CHECK_CTS_DEF))
-CHECK_SPEF ?= $(if $(wildcard $(CHECK_DEF)),$(wildcard $(CHECK_DEF:.def=.spef)))
+CHECK_CLOCK_DEF ?= $(if $(wildcard $(CHECK_FINAL_DEF)),$(CHECK_FINAL_DEF),$(CHECK_CTS_DEF))
+CHECK_SPEF ?= $(if $(wildcard $(CHECK_FINAL_DEF)),$(wildcard $(CHECK_FINAL_DEF:.def=.spef)))
 CLOCK_WORK = $(CHECK_DIR)/clock/$(basename $(notdir $(1)))
 
 CELL_MODELS := $(CHECK_DIR)/models/cells.v
