@@ -262,21 +262,21 @@ release 1.1) was reviewed before work began. Its findings:
      - high
      - HELD is tested inside the existing runs: the backpressure run, the reset run, and
        a ``STAT_FLAGS`` read at the end of every run.
-     - The patched bench (eco/tb.patch), bench 16 of 16 in run signoff-record-eco
+     - The patched bench (eco/tb.patch), bench 16 of 16 in runs signoff-record-eco and signoff-release-12
    * - E2
      - A variant that keeps the run name ``lupus_eft`` shares the record rows with 1.1;
        ``[frozen]`` in a shared file would bind the 1.1 run too.
      - high
      - The ECO configuration is named ``lupus_eft-eco``; ``[frozen]`` and its goals stand
        in it alone; the 1.1 configuration keeps ``lupus_eft``.
-     - Rows of ``lupus_eft-eco`` in runs/signoff.csv (run signoff-record-eco)
+     - Rows of ``lupus_eft-eco`` in runs/signoff.csv (run signoff-record-eco, written again unchanged by signoff-record-12); record check of both configurations in signoff-release-12
    * - E3
      - The new logic loads existing nets, so an existing path can fail hold (+5.2 ps in
        1.1), and repairing only new paths cannot close.
      - medium
      - Every path that fails after the change is repaired, new or existing, with added
        cells only, counted in the change's budget.
-     - Run eco-held: repair stage found no failing path, 0 repair cells
+     - Run eco-held: repair stage found no failing path, 0 repair cells; the same in the ECO stages of signoff-release-12
    * - E4
      - A refusal "by the FIFO condition alone" is not predictable from the ports, and a
        ring reset returns every ring register to its reset value.
@@ -290,4 +290,4 @@ release 1.1) was reviewed before work began. Its findings:
      - medium
      - The ECO configuration lists three faults that must fail ``bench``; the mutants
        check passes on the patched RTL.
-     - faults 3 of 3 and mutants 2 of 2 in run signoff-record-eco
+     - faults 3 of 3 and mutants 2 of 2 in runs signoff-record-eco and signoff-release-12

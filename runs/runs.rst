@@ -390,3 +390,25 @@ Each run has its own record in this folder.
      - not read
      - error (no GDS)
      - 37,645 (sign-off)
+   * - signoff-record-12
+     - d85f5ec (layouts route-branch-i and eco-held, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone: SIGNOFF PASS for lupus_eft
+       (28 passed) and lupus_eft-eco (30 passed), own checks 9 of 9 on each database; the
+       figures written equal the committed record, so ``runs/signoff.csv`` did not change
+     - +80.2 (sign-off, both)
+     - 0
+     - +5.3 (sign-off, both)
+     - not read
+     - 0
+     - 37,645 and 37,648 (sign-off)
+   * - signoff-release-12
+     - bd936f2 (layouts route-branch-i and eco-held, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone: SIGNOFF PASS for
+       lupus_eft (29 passed) and lupus_eft-eco (31 passed), record check 16 of 16 for
+       each, own checks 9 of 9 on each database; release 1.2
+     - +80.2 (sign-off, both)
+     - 0
+     - +5.3 (sign-off, both)
+     - not read
+     - 0
+     - 37,645 and 37,648 (sign-off)
