@@ -134,6 +134,17 @@ Release run, lupus_eft-eco (the ECO'd database)
     figures: bench_rate_mevps=200.09 synth_cells=84088 die_area_um2=71738 core_area_um2=68864 cell_area_um2=13748 wire_length_um=1.1684e+06 power_mw=96.773 period_ns=1 setup_slack_ns=0.080189 hold_slack_ns=0.00525 timed_endpoints=66712 exceptions=12 excepted_endpoints=480 max_delays_ns=1
     SIGNOFF PASS lupus_eft-eco: 31 passed; not applicable: antenna, rebuilt, levels
 
+Worst paths of lupus_eft-eco in the release run (sign-off's slack check)::
+
+    setup/func/SS        +80.2 ps  u_update.warp.product_00_low[0]$_DFF_P_/QN to u_update.warp.sum_x_high[15]$_DFF_P_/D
+    output_setup/func/SS +315.9 ps u_update.warp.warp_ready$_SDFF_PP0_/QN to warp_ready
+    hold/func/FF         +5.25 ps  u_update.stage_sum[81]$_DFF_P_/QN to u_update.offset_y[3]$_DFFE_PP_/SI
+    output_hold/func/FF  +30.6 ps  u_report_fifo.trk_data[30]$_DFF_P_/QN to trk_data[30]
+    setup/shift/SS       +801.8 ps rst_n to u_reset_sync.stage1$_DFF_P_/D
+
+None of them starts or ends at a flop of the change; the worst paths through the change's
+cells are in ``runs/eco-held.rst``.
+
 From the report of the ECO's configuration: cells added 19, removed 0, moved 0, resized
 0; sign-off counts 50 nets rerouted, against the stage's 49 touched nets. Equivalence
 (``equiv``) proved all 60 outputs, 15,411 registers and 2,401 macro inputs of the ECO'd
