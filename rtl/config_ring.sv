@@ -11,6 +11,7 @@ module config_ring (
   output logic [7:0]  ring_out_data,
   input  logic        stat_outside_inc,
   input  logic        stat_refused_inc,
+  input  logic        stat_held_set,
   output logic [9:0]  cfg_origin_x,
   output logic [8:0]  cfg_origin_y,
   output logic [14:0] cfg_age3,
@@ -30,7 +31,7 @@ module config_ring (
   logic [79:0] load_data;
   logic        status_request;
   logic        status_ack;
-  logic [32:0] status_data;
+  logic [33:0] status_data;
 
   ring_node u_node (
     .ring_clk        (ring_clk),
@@ -142,6 +143,18 @@ module config_ring (
     end
   end
 
+  // HELD FLAG
+
+  logic stat_held;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      stat_held <= 1'b0;
+    end else if (stat_held_set) begin
+      stat_held <= 1'b1;
+    end
+  end
+
   // STATUS COPY
 
   // Four-phase handshake that never stops: the request rises while the
@@ -157,7 +170,7 @@ module config_ring (
 
   always_ff @(posedge clk) begin
     if (!status_request && !status_ack_sync) begin
-      status_data <= {cfg_loaded, stat_refused, stat_outside};
+      status_data <= {stat_held, cfg_loaded, stat_refused, stat_outside};
     end
   end
 

@@ -54,6 +54,7 @@ module lupus_eft #(
   logic        cfg_loaded;
   logic        stat_outside_inc;
   logic        stat_refused_inc;
+  logic        stat_held_set;
 
   config_ring u_config_ring (
     .clk              (clk),
@@ -66,6 +67,7 @@ module lupus_eft #(
     .ring_out_data    (ring_out_data),
     .stat_outside_inc (stat_outside_inc),
     .stat_refused_inc (stat_refused_inc),
+    .stat_held_set    (stat_held_set),
     .cfg_origin_x     (cfg_origin_x),
     .cfg_origin_y     (cfg_origin_y),
     .cfg_age3         (cfg_age3),
@@ -182,6 +184,7 @@ module lupus_eft #(
     .spawn_tick                (spawn_tick),
     .slot_phase                (slot_phase),
     .stat_outside_inc          (stat_outside_inc),
+    .stat_held_set             (stat_held_set),
     .evt_slot                  (evt_slot),
     .evt_valid                 (evt_valid),
     .evt_x                     (evt_x),

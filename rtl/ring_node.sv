@@ -14,7 +14,7 @@ module ring_node (
   output logic [79:0] load_data,
   input  logic        status_request,
   output logic        status_ack,
-  input  logic [32:0] status_data
+  input  logic [33:0] status_data
 );
 
   // PORT REGISTERS
@@ -91,6 +91,7 @@ module ring_node (
   logic [15:0] stat_outside;
   logic [15:0] stat_refused;
   logic        stat_loaded;
+  logic        stat_held;
 
   logic        write_strobe;
   logic [14:0] write_value;  // bit 15 is unused by every register
@@ -136,7 +137,7 @@ module ring_node (
       7'h06:   read_value = {15'd0, enable};
       7'h10:   read_value = stat_outside;
       7'h11:   read_value = stat_refused;
-      7'h12:   read_value = {15'd0, stat_loaded};
+      7'h12:   read_value = {14'd0, stat_held, stat_loaded};
       default: read_value = 16'd0;
     endcase
   end
@@ -181,7 +182,16 @@ module ring_node (
   always_ff @(posedge ring_clk) begin
     status_ack <= status_request_sync;
     if (status_request_sync && !status_ack) begin
-      {stat_loaded, stat_refused, stat_outside} <= status_data;
+      {stat_loaded, stat_refused, stat_outside} <= status_data[32:0];
+    end
+  end
+
+  // Unlike the other status copies, HELD goes back to 0 with the ring reset.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      stat_held <= 1'b0;
+    end else if (status_request_sync && !status_ack) begin
+      stat_held <= status_data[33];
     end
   end
 

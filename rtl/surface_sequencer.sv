@@ -28,6 +28,7 @@ module surface_sequencer (
 
   output logic [4:0]   slot_phase,
   output logic         stat_outside_inc,
+  output logic         stat_held_set,
 
   output logic         evt_slot,
   output logic         evt_valid,
@@ -273,6 +274,22 @@ module surface_sequencer (
                 & ~patch_valid[0];
     end
   end
+
+  // HELD FLAG
+
+  // In a phase-1 cycle the ingress registers hold ev_valid and ev_ready of the phase-0
+  // cycle before it, and patch_valid[0] still holds the value that gated that ev_ready.
+  logic ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= ready_seen | ready_sampled;
+    end
+  end
+
+  assign stat_held_set = slot_phase[1] & ingress_valid & ~ready_sampled & ~patch_valid[0] & ready_seen;
 
   // BANK COMMANDS
 
