@@ -186,6 +186,7 @@ package lupus_ref_pkg;
     // STATUS
     int     stat_outside;
     int     stat_refused;
+    bit     stat_held;
     bit     last_corner;
 
     // COUNTS FOR THE RUN
@@ -243,6 +244,7 @@ package lupus_ref_pkg;
       room_now = FIFO_DEPTH;
       stat_outside = 0;
       stat_refused = 0;
+      stat_held = 0;
       now = 0;
       birth_serial = 0;
     endfunction
@@ -258,10 +260,23 @@ package lupus_ref_pkg;
     function int ready_rule(longint c);
       if (phase0 < 0) return 2;
       if (phase(c) != 0) return 0;
-      foreach (patch_slots[i]) if (patch_slots[i] == c) return 0;
+      if (patch_slot(c)) return 0;
       if (room_now >= 3) return 1;
       if (room_now <= 0) return 0;
       return 2;
+    endfunction
+
+    function bit patch_slot(longint c);
+      foreach (patch_slots[i]) if (patch_slots[i] == c) return 1;
+      return 0;
+    endfunction
+
+    // STAT_FLAGS.HELD from the event port in cycle c, asked before cycle(c)
+    function void event_port(longint c, bit ev_valid, bit ev_ready);
+      if (phase0 >= 0 && phase(c) == 0 && ev_valid && !ev_ready && !patch_slot(c)) begin
+        if (!stat_held) note(c, "event refused, HELD set");
+        stat_held = 1;
+      end
     endfunction
 
     function bit warp_pending();
