@@ -37,18 +37,20 @@ foreach inst [$block getInsts] {
 }
 
 # DIE AND CORE
-# The die is 4:1 and the core margin is the same on all sides, so with
-# H the core height and m the margin, (4 (H + 2m) - 2m) H = A.
-set utilization 0.53
+# The outline is that of releases 1.1 and 1.2, fixed since ten instances of the macro stand
+# in the chip: a die of 535.68 x 133.92 um (4:1) with a core margin of 2.16 um on all sides,
+# so 480 rows. Release 1.1 sized it from the netlist's area at 53% starting utilization;
+# the utilization is now a result, which the floorplan check holds near 53%.
 set row_height 0.27
 set site_width 0.054
 set margin 2.16
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(-6.0 * $margin + sqrt(36.0 * $margin * $margin + 16.0 * $core_target)) / 8.0}]
-set core_rows [expr {int(round($height / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {4 * $die_height}]
+set die_width 535.68
+set die_height 133.92
+set core_height [expr {$die_height - 2 * $margin}]
+set core_rows [expr {int(round($core_height / $row_height))}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6 || $core_rows != 480} {
+  error "the fixed outline gives $core_rows rows, not the 480 of release 1.2"
+}
 set core_width [expr {$die_width - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
