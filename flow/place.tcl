@@ -20,6 +20,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 write_stage 6_1_global
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # SCAN STITCH
 source [file join [file dirname [info script]] scan_stitch.tcl]
 write_stage 6_2_stitched
@@ -160,18 +163,10 @@ if {[file exists $reports/place_congestion.rpt]} {
 }
 
 set regions {}
-foreach {left right} {0 1 2 3 4 5 6 7} {
-  set west [[bank_macro $left] getBBox]
-  set east [[bank_macro $right] getBBox]
-  dict set regions "channel $left-$right" [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+foreach region [floorplan_regions] {
+  lassign $region tag label box
+  dict set regions $label $box
 }
-set bank0 [[bank_macro 0] getBBox]
-set bank3 [[bank_macro 3] getBBox]
-set bank4 [[bank_macro 4] getBBox]
-dict set regions hub [list [$bank3 xMax] [$bank3 yMin] [$bank4 xMin] [$bank3 yMax]]
-dict set regions "north band" [list [$core xMin] [$bank0 yMax] [$core xMax] [$core yMax]]
-dict set regions "south band" [list [$core xMin] [$core yMin] [$core xMax] [$bank0 yMin]]
-dict set regions "west strip" [list [$core xMin] [$bank0 yMin] [$bank0 xMin] [$bank0 yMax]]
 
 set file [open $reports/place_regions.rpt w]
 puts $file [format "%-14s %8s %8s %8s %8s" region density vertical horizontal overflow]

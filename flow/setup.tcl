@@ -152,3 +152,27 @@ proc check_supplies {stage} {
     error "$floating supply pins are unconnected"
   }
 }
+
+# FLOORPLAN REGIONS
+# The regions of the floorplan, found from the macros' places: the channel of
+# each bank pair, the hub between banks 3 and 4, the bands above and below the
+# bank row and the west strip. One entry a region: a short tag, a label and
+# its box in database units.
+proc floorplan_regions {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set regions {}
+  foreach {left right} {0 1 2 3 4 5 6 7} {
+    set west [[bank_macro $left] getBBox]
+    set east [[bank_macro $right] getBBox]
+    lappend regions [list ch$left$right "channel $left-$right" \
+      [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]]
+  }
+  set bank0 [[bank_macro 0] getBBox]
+  set bank3 [[bank_macro 3] getBBox]
+  set bank4 [[bank_macro 4] getBBox]
+  lappend regions [list hub hub [list [$bank3 xMax] [$bank3 yMin] [$bank4 xMin] [$bank3 yMax]]]
+  lappend regions [list north "north band" [list [$core xMin] [$bank0 yMax] [$core xMax] [$core yMax]]]
+  lappend regions [list south "south band" [list [$core xMin] [$core yMin] [$core xMax] [$bank0 yMin]]]
+  lappend regions [list west "west strip" [list [$core xMin] [$bank0 yMin] [$bank0 xMin] [$bank0 yMax]]]
+  return $regions
+}
