@@ -311,8 +311,12 @@ proc build_chain {name stages} {
 # The template SRAM's own registers are its patch registers, whose data
 # comes straight from the banks' weight columns. A branch buffer ahead of
 # their gate cost 1,252 hold cells there at the tree stage, so that SRAM's
-# tap stands beside the leaf buffer of its gate, which stays as it is, and
-# the SRAM leads its registers by the gate and the tree below it.
+# tap hangs on the net above the leaf buffer of its gate, which stays as it
+# is, and the SRAM leads its registers by the gate and the tree below it.
+# The tap stands at the gate, as a branch's does at its gates, and not at
+# the leaf buffer: a leaf shared with gates across the hub stood 52 um west
+# of the patch gate, and its tap's long wire to the SRAM cut the lead from
+# 63 to 12 ps at FF (2,047 hold cells at the tree stage against 1,171).
 set branch_index 0
 set old_nets {}
 set stages {}
@@ -321,11 +325,7 @@ dict for {name branch} $branches {
   set sinks [expr {[llength $gates] > 0 ? $gates : $flops}]
   lassign [tap_of $sinks] home parent
   set branched [expr {[[[$sram_pin getInst] getMaster] getName] eq "fakeram7_256x256"}]
-  if {$branched} {
-    lassign [centre_of $sinks] x y
-  } else {
-    lassign [[[driver_of $home] getInst] getLocation] x y
-  }
+  lassign [centre_of $sinks] x y
   set pin_box [$sram_pin getBBox]
   set tap_buffer [new_buffer $sram_tap_buffer sram_tap_$branch_index $x [expr {($y + [$pin_box yMin]) / 2}]]
   [$tap_buffer findITerm A] connect $parent
