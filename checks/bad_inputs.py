@@ -211,15 +211,47 @@ def merge_scan_enable_leaves(source, target):
     print(f"bad_inputs: {len(moved)} scan enable pins of {len(leaves)} leaves under {top} moved onto {leaves[0]}")
 
 
+# LAYOUT WITHOUT THE SPARE CELLS OF ONE REGION
+# The nets still name the removed cells, so the copy serves the spares check alone.
+def drop_spares(source, target, region="hub"):
+    with open(source) as stream:
+        lines = stream.readlines()
+    kept = []
+    header = None
+    inside = False
+    skipping = False
+    dropped = 0
+    for line in lines:
+        text = line.strip()
+        if text.startswith("COMPONENTS "):
+            header = len(kept)
+            inside = True
+        elif text.startswith("END COMPONENTS"):
+            inside = False
+        elif inside and (skipping or re.match(rf"- spare_{region}_\d+_", text)):
+            dropped += not skipping
+            skipping = not text.endswith(";")
+            continue
+        kept.append(line)
+    if header is None or dropped == 0:
+        stop(f"{source}: no spare cells of {region}")
+    count = int(kept[header].split()[1])
+    kept[header] = f"COMPONENTS {count - dropped} ;\n"
+    with open(target, "w") as stream:
+        stream.writelines(kept)
+    print(f"bad_inputs: {dropped} spare cells of {region} removed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swap-chain-list", "break-link", "drop-reset", "raise-slvt", "shrink-core",
-                                         "move-slice", "reclock", "merge-scan-enable-leaves"])
+                                         "move-slice", "reclock", "merge-scan-enable-leaves", "drop-spares"])
     parser.add_argument("inputs", nargs="+")
     args = parser.parse_args()
     handlers = {"swap-chain-list": swap_chain_list, "break-link": break_link, "drop-reset": None,
                 "raise-slvt": raise_slvt, "shrink-core": shrink_core, "move-slice": move_slice,
-                "reclock": reclock, "merge-scan-enable-leaves": merge_scan_enable_leaves}
+                "reclock": reclock, "merge-scan-enable-leaves": merge_scan_enable_leaves,
+                "drop-spares": drop_spares}
     if args.kind == "drop-reset":
         drop_reset(args.inputs[:-1], args.inputs[-1])
     else:

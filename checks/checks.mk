@@ -2,8 +2,8 @@
 # Targets that sign-off does not measure. Each script prints one PASS or FAIL line with its figure
 # and exits non-zero when the check fails or cannot run. The Makefile sets BUILD, RTL_FILES,
 # SYNTH_NETLIST, PLACED_DEF and FINAL_DEF, and the simulator's make include sets SIM_COMMAND.
-# The checks read them through the CHECK_ names, which a make of the ECO'd database sets to its
-# own files, so that the flow's rules for the release's files stay as they are. CHECK_DEF is
+# The checks read them through the CHECK_ names, which a make of another database can set to
+# its own files while the flow's rules stay as they are. CHECK_DEF is
 # the layout that the layout checks read (the placed one may stand in), CHECK_FINAL_DEF the
 # routed layout that the clock checks take once it exists.
 CHECK_DIR := $(BUILD)/checks
@@ -26,7 +26,7 @@ CLOCK_WORK = $(CHECK_DIR)/clock/$(basename $(notdir $(1)))
 CELL_MODELS := $(CHECK_DIR)/models/cells.v
 
 CHECK_TARGETS := check-scan-shift check-xprop check-slvt-share check-utilization check-slices \
-  check-sram-clock check-clock-tree check-scan-enable check-views
+  check-sram-clock check-clock-tree check-scan-enable check-views check-spares
 .PHONY: checks checks-bad $(CHECK_TARGETS)
 
 # Every check runs even when an earlier one failed, and the last line counts them.
@@ -102,6 +102,14 @@ check-views: views
 	python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners $(CHECK_VIEW_CORNERS) --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(CHECK_DIR)/views
 
+# SPARE CELLS
+# A spare of each master within reach of every register, centre to centre. Tie cells count in
+# the share of the placed cells alone.
+SPARE_MASTERS := $(addsuffix _ASAP7_75t_L,INVx1 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AO21x1 OA21x2 BUFx2 BUFx4 SDFHx1)
+SPARE_LIMITS := --masters $(SPARE_MASTERS) --radius 40 --max-share 1.0
+check-spares:
+	python3 checks/spares.py $(CHECK_DEF) --platform $(CHECK_PLATFORM) $(SPARE_LIMITS)
+
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, and for the reason that was broken in.
 # The copies start from the placed and tree databases, which exist before the routed one. The
@@ -160,16 +168,18 @@ checks-bad: $(CELL_MODELS)
 	@$(call expect_fail,views_reset,SS rst_n setup: block,\
 	  python3 checks/views_timing.py --views $(CHECK_VIEWS) --corners SS --sdc $(CHECK_SDC) \
 	  --platform $(CHECK_PLATFORM) --work $(BAD_DIR)/views_reset --liberty-dir $(CHECK_VIEWS)/raw)
+	@python3 checks/bad_inputs.py drop-spares $(CHECK_BAD_DEF) $(BAD_DIR)/no_hub_spares.def hub
+	@$(call expect_fail,spares,[1-9][0-9]* registers beyond,\
+	  python3 checks/spares.py $(BAD_DIR)/no_hub_spares.def --platform $(CHECK_PLATFORM) $(SPARE_LIMITS))
 	@echo "checks-bad: every check failed on its bad input"
 
 # POWER BY GROUP
 # Sign-off's power at the workload split by group, from the whole run's table of instances.
 POWER_INSTANCES ?= $(BUILD)/signoff-full/power/instances.tsv
-POWER_CHANGE ?=
 POWER_DEF ?= $(FINAL_DEF)
 .PHONY: power-groups
 power-groups:
 	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(POWER_DEF) \
-	  --limits signoff/lupus_eft.limits.toml $(if $(POWER_CHANGE),--change $(POWER_CHANGE)) \
+	  --limits signoff/lupus_eft.limits.toml \
 	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(dir $(POWER_INSTANCES))../report.json)

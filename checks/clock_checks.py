@@ -9,6 +9,9 @@ import subprocess
 import sys
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
+sys.path.insert(0, CHECKS)
+import layout  # noqa: E402
 
 
 def fail(check, message):
@@ -190,8 +193,16 @@ def clock_tree(args):
     problems = []
     summary = []
     paths = make_reports(check, args, ["SS", "FF"])
+    spares = layout.spare_flops(layout.Def(args.design).components)
     for corner in ("SS", "FF"):
         report = read_report(check, paths[corner])
+        clocked = {instance_of(pin) for clock, kind, pin, *_ in report["sinks"] if clock == "clk" and kind == "REG"}
+        unclocked = [name for name in spares if name not in clocked]
+        print(f"{check}: clk at {corner}: {len(spares) - len(unclocked)} of {len(spares)} spare flip-flops clocked "
+              f"from the tree")
+        if unclocked:
+            problems.append(f"{len(unclocked)} spare flip-flops not clocked from the clk tree at {corner}, "
+                            f"first {unclocked[0]}")
         kinds = {instance_of(pin): (clock, kind, pin) for clock, kind, pin, *_ in report["sinks"]}
         port_registers = {}
         for instance, ports in report["ports"].items():

@@ -6,6 +6,9 @@ import re
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+SPARE_FLOP = re.compile(r"spare_\w+_sdfh_\d+$")
+
 PLATFORM_LEFS = ["asap7_tech_1x_201209", "asap7sc7p5t_28_L_1x_220121a", "asap7sc7p5t_28_SL_1x_220121a", "asap7sc7p5t_28_R_1x_220121a",
                  "fakeram7_256x256", "fakeram7_64x256"]
 
@@ -89,3 +92,8 @@ def platform_sizes(platform):
 
 def bare(name):
     return name.replace("\\", "")
+
+
+def spare_flops(names):
+    """The spare flip-flops among instance names, sorted."""
+    return sorted(bare(name) for name in names if SPARE_FLOP.match(bare(name)))

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Sign-off's power at the workload, split into the clock tree, registers, combinational cells, hold cells and SRAMs,
-with the cells of an ECO as a group of their own."""
+"""Sign-off's power at the workload, split into the clock tree, registers, combinational cells, hold cells, SRAMs
+and spare cells."""
 
 import argparse
 import csv
@@ -8,7 +8,7 @@ import re
 import sys
 import tomllib
 
-GROUPS = ("clock tree", "registers", "combinational", "hold cells", "SRAMs", "change")
+GROUPS = ("clock tree", "registers", "combinational", "hold cells", "SRAMs", "spares")
 
 
 def fail(message):
@@ -36,9 +36,9 @@ def clock_drivers(def_path):
     return drivers
 
 
-def group_of(instance, cell, drivers, change):
-    if instance in change:
-        return "change"
+def group_of(instance, cell, drivers):
+    if instance.startswith("spare_"):
+        return "spares"
     if cell.startswith("fakeram"):
         return "SRAMs"
     if instance.startswith("hold"):
@@ -56,18 +56,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the layout that sign-off read")
     parser.add_argument("--limits", required=True, help="the limits file, whose [power] table states each SRAM's own figure")
     parser.add_argument("--total-mw", type=float, help="sign-off's power figure, which the groups must add up to")
-    parser.add_argument("--change", help="the cells that an ECO added, one name a line")
     args = parser.parse_args()
-
-    change = set()
-    if args.change:
-        try:
-            with open(args.change) as stream:
-                change = {line.strip().replace("\\", "") for line in stream if line.strip()}
-        except OSError as error:
-            fail(f"cannot read {args.change}: {error}")
-        if not change:
-            fail(f"no cells in {args.change}")
 
     # Sign-off adds the stated figure of each SRAM to what its typical view gives.
     try:
@@ -78,7 +67,6 @@ def main():
     drivers = clock_drivers(args.def_path)
     totals = {group: 0.0 for group in GROUPS}
     counts = {group: 0 for group in GROUPS}
-    seen = set()
     try:
         with open(args.instances) as stream:
             for number, row in enumerate(csv.DictReader(stream, delimiter="\t"), 2):
@@ -87,8 +75,7 @@ def main():
                 except (KeyError, TypeError, ValueError):
                     fail(f"{args.instances}: cannot read line {number}")
                 instance = row["instance"].replace("\\", "")
-                seen.add(instance)
-                group = group_of(instance, row["cell"], drivers, change)
+                group = group_of(instance, row["cell"], drivers)
                 totals[group] += watts * 1000.0
                 if group == "SRAMs":
                     if row["cell"] not in stated:
@@ -100,12 +87,7 @@ def main():
         fail(f"cannot read {args.instances}: {error}")
 
     total = sum(totals.values())
-    missing = change - seen
-    if missing:
-        fail(f"{len(missing)} cells of {args.change} are not in {args.instances}, such as {sorted(missing)[0]}")
     for group in GROUPS:
-        if group == "change" and not change:
-            continue
         print(f"power_groups: {group:14s} {totals[group]:8.2f} mW  {counts[group]:6d} cells  "
               f"{100.0 * totals[group] / total:5.1f}%")
     if args.total_mw is not None and abs(total - args.total_mw) > 0.01 * args.total_mw:

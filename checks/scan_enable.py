@@ -9,6 +9,10 @@ import sys
 import time
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
+sys.path.insert(0, CHECKS)
+import layout  # noqa: E402
+
 CHECK = "scan_enable"
 
 
@@ -155,6 +159,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     paths = make_reports(args)
+    spares = layout.spare_flops(layout.Def(args.design).components)
 
     problems = []
     summary = []
@@ -169,6 +174,11 @@ def main():
             problems.append(f"{len(inverted)} loads reached through an odd number of inverters, first {inverted[0]}")
         if sum(report["timed"].values()) != len(report["loads"]):
             problems.append(f"{len(report['loads'])} loads found, {sum(report['timed'].values())} timed at {corner}")
+        on_tree = {load["pin"].rsplit("/", 1)[0] for load in report["loads"]}
+        off_tree = [name for name in spares if name not in on_tree]
+        print(f"{CHECK}: {corner}: {len(spares) - len(off_tree)} of {len(spares)} spare flip-flops with SE on the tree")
+        if off_tree:
+            problems.append(f"{len(off_tree)} spare flip-flops without SE on the tree at {corner}, first {off_tree[0]}")
 
         # TREE
         loads = report["loads"]

@@ -12,6 +12,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models  # noqa: E402
+import layout  # noqa: E402
 import liberty  # noqa: E402
 import netlist as netlist_reader  # noqa: E402
 
@@ -328,6 +329,14 @@ def main():
                   f"{compared} bits compared, {mismatches} wrong, {early} known too early")
             if shifted != length or mismatches or early or compared == 0:
                 problems.append(f"chain {chain}: shift gives length {shifted}, {mismatches} of {compared} bits wrong")
+
+    # SPARE FLIP-FLOPS
+    spares = layout.spare_flops(design.instances)
+    on_chains = {name for chain in range(CHAINS) for name in traced[chain]["flops"]}
+    unchained = [name for name in spares if name not in on_chains]
+    print(f"scan_shift: {len(spares) - len(unchained)} of {len(spares)} spare flip-flops shifted through the chains")
+    if unchained:
+        problems.append(f"{len(unchained)} spare flip-flops on no chain, first {unchained[0]}")
 
     for problem in problems:
         print(f"scan_shift: {problem}")

@@ -13,7 +13,6 @@ import netlist  # noqa: E402
 
 CELL = re.compile(r"^\w+_ASAP7_75t_(L|SL|R)$")
 MACRO = re.compile(r"^fakeram7_\w+$")
-PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 HEAD = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", re.S)
 SKIPPED = ("input", "output", "inout", "wire", "assign", "module", "reg", "supply0", "supply1")
 
@@ -62,7 +61,7 @@ def main():
     for master in masters:
         if MACRO.match(master):
             macros += 1
-        elif master.startswith(PHYSICAL):
+        elif master.startswith(layout.PHYSICAL):
             physical += 1
         elif CELL.match(master):
             counts[CELL.match(master).group(1)] += 1

@@ -9,8 +9,6 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout  # noqa: E402
 
-PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
-
 
 def fail(message):
     print(f"utilization: FAIL {message}")
@@ -56,7 +54,7 @@ def main():
         width, height = sizes[master]
         if master.startswith("fakeram7_"):
             macros += width * height
-        elif not master.startswith(PHYSICAL):
+        elif not master.startswith(layout.PHYSICAL):
             cells += width * height
             counted += 1
             scan_flops += master.startswith("SDFH")

@@ -1,10 +1,16 @@
 import argparse
+import csv
 import os
 import re
 import subprocess
 import sys
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
+sys.dont_write_bytecode = True
+sys.path.insert(0, CHECKS)
+import layout  # noqa: E402
+import netlist as netlist_reader  # noqa: E402
+
 NAME = "views"
 
 
@@ -200,6 +206,18 @@ def main():
         if not os.path.isfile(path):
             fail(f"missing {path}")
     write_wrapper(netlist, wrapper)
+
+    # SPARE FLIP-FLOPS
+    chains = os.path.join(args.views, "scan_chains.csv")
+    if not os.path.isfile(chains):
+        fail(f"missing {chains}")
+    spares = layout.spare_flops(netlist_reader.Netlist(netlist, "lupus_eft").instances)
+    with open(chains, newline="") as handle:
+        listed = {layout.bare(row["instance"]) for row in csv.DictReader(handle)}
+    unlisted = [name for name in spares if name not in listed]
+    print(f"{NAME}: {len(spares) - len(unlisted)} of {len(spares)} spare flip-flops in the scan chain list")
+    if unlisted:
+        fail(f"{len(unlisted)} spare flip-flops of {netlist} not in {chains}, first {unlisted[0]}")
 
     failed = []
     summary = []

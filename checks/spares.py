@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Spare cells of every master within reach of every register, and their share of the placed cells."""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout  # noqa: E402
+
+# Flip-flops and latches of the kit, which leaves out the clock gates (ICG)
+REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)")
+SPARE = re.compile(r"spare_([a-z]+\d*)_(\d+)_([a-z]+\d*)_(\d+)$")
+
+
+def fail(message):
+    print(f"spares: FAIL {message}")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="layout database (final.def, or the placed DEF before routing)")
+    parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
+    parser.add_argument("--masters", nargs="+", required=True, help="masters of which a spare must be in reach")
+    parser.add_argument("--radius", type=float, required=True, help="largest distance in um, centre to centre")
+    parser.add_argument("--max-share", type=float, required=True, help="percent of the placed cells")
+    args = parser.parse_args()
+
+    design = layout.Def(args.design)
+    sizes = layout.platform_sizes(args.platform)
+    scale = float(design.units)
+
+    # CELLS
+    registers = []
+    spares = []
+    placed = 0
+    problems = []
+    unplaced = []
+    missing_sizes = set()
+    for name, (master, location) in design.components.items():
+        name = layout.bare(name)
+        if master.startswith(("fakeram", *layout.PHYSICAL)):
+            continue
+        placed += 1
+        spare = name.startswith("spare_")
+        if not spare and not REGISTER.match(master):
+            continue
+        if master not in sizes:
+            missing_sizes.add(master)
+            continue
+        if location is None:
+            unplaced.append(name)
+            continue
+        width, height = sizes[master]
+        centre = (location[0] / scale + width / 2.0, location[1] / scale + height / 2.0)
+        (spares if spare else registers).append((name, master, centre))
+    if missing_sizes:
+        fail(f"{args.design}: no LEF size for {', '.join(sorted(missing_sizes)[:5])}")
+    if not registers:
+        fail(f"{args.design}: no registers")
+    if unplaced:
+        problems.append(f"{len(unplaced)} registers or spare cells not placed, first {unplaced[0]}")
+
+    # NAMES
+    by_region = Counter()
+    clusters = {}
+    unnamed = []
+    for name, _, _ in spares:
+        match = SPARE.match(name)
+        if not match:
+            unnamed.append(name)
+            continue
+        region, number = match.group(1), match.group(2)
+        by_region[region] += 1
+        clusters.setdefault(region, set()).add(number)
+    if unnamed:
+        problems.append(f"{len(unnamed)} spare cells not named spare_<region>_<NN>_<kind>_<n>, first {unnamed[0]}")
+
+    # DISTANCES
+    worst = (0.0, None, None)
+    beyond = set()
+    for master in args.masters:
+        places = [centre for _, spare_master, centre in spares if spare_master == master]
+        if not places:
+            problems.append(f"no spare {master}")
+            continue
+        farthest = (0.0, None)
+        far = 0
+        for name, _, (x, y) in registers:
+            distance = min(abs(x - spare_x) + abs(y - spare_y) for spare_x, spare_y in places)
+            if distance > farthest[0]:
+                farthest = (distance, name)
+            if distance > args.radius:
+                far += 1
+                beyond.add(name)
+        print(f"spares: {master}: {len(places)} spares, farthest register {farthest[0]:.2f} um ({farthest[1]}), "
+              f"{far} beyond {args.radius:g} um")
+        if farthest[0] > worst[0]:
+            worst = (farthest[0], master, farthest[1])
+    if beyond:
+        problems.append(f"{len(beyond)} registers beyond {args.radius:g} um of a spare of some master, "
+                        f"first {sorted(beyond)[0]}")
+
+    # SHARE
+    share = 100.0 * len(spares) / placed
+    if share > args.max_share:
+        problems.append(f"spare cells are {share:.2f}% of the placed cells, more than {args.max_share:g}%")
+
+    by_master = Counter(master for _, master, _ in spares)
+    print("spares: by master: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    print("spares: by region: " + ", ".join(f"{region} {count} ({len(clusters[region])} clusters)"
+                                            for region, count in sorted(by_region.items())))
+    for problem in problems:
+        print(f"spares: {problem}")
+    figures = (f"{len(registers)} registers, largest distance to the nearest spare of a master {worst[0]:.2f} um "
+               f"({worst[1]} from {worst[2]}), "
+               f"{len(beyond)} registers beyond {args.radius:g} um; {len(spares)} spare cells of {placed} placed cells, "
+               f"share {share:.2f}% (limit {args.max_share:g}%) in {args.design}")
+    if problems:
+        fail(figures)
+    print(f"spares: PASS {figures}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, ValueError) as error:
+        fail(f"cannot run: {error}")
