@@ -46,9 +46,11 @@ set port_buffer [new_buffer $trunk_buffer scan_en_trunk_port $port_x $port_y]
 set port_net [new_net scan_en_trunk_port_net SIGNAL]
 [$port_buffer findITerm Y] connect $port_net
 
-# The repeaters stand in the middle of equal slices of the core's width.
+# The repeaters stand in the middle of equal slices of the core's width. At
+# slices of 180 um the routed trunk reached 380 ps of slew at a repeater's
+# input, over the 320 ps limit, so a slice is at most 120 um wide.
 set width [expr {[$core xMax] - $port_x}]
-set count [expr {int(ceil($width / (180.0 * $dbu)))}]
+set count [expr {int(ceil($width / (120.0 * $dbu)))}]
 set slice_width [expr {$width / double($count)}]
 lassign [repeater_run [expr {$port_x - $slice_width / 2}] $trunk_y [expr {[$core xMax] + $slice_width / 2}] $trunk_y \
   $count $trunk_buffer scan_en_trunk SIGNAL] trunk_input
@@ -56,8 +58,9 @@ $trunk_input connect $port_net
 
 # SLICES
 # Each trunk buffer feeds the loads nearest to it in x, through two levels
-# of bisection. A top buffer farther than 100 um from its trunk buffer is
-# reached through repeaters.
+# of bisection. A top buffer farther than 60 um from its trunk buffer is
+# reached through repeaters: tops hung up to 100 um away on a trunk net gave
+# two of them 329 and 341 ps of slew at their inputs.
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[string match scan_en_trunk_* [$inst getName]]} {
@@ -77,7 +80,7 @@ foreach iterm $scan_en_loads {
 }
 
 set scan_en_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set reach [expr {100 * $dbu}]
+set reach [expr {60 * $dbu}]
 set slice 0
 foreach item $trunk_nets loads $slices {
   lassign $item location net
