@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Choose the spare cell clusters' centres from the registers' places after global placement.
-
-Each cluster holds one or two spares of every master, so a register is covered when a
-cluster centre lies within the radius of it (Manhattan, centre to centre). The centres are
-register places, not points of a grid: greedy cover takes, again and again, the register
-place that covers the most registers still uncovered, until none is left. Places in the
-keep-out bands and boxes (the macros with a margin) are never taken, and each centre is named after the floorplan region that
-holds it.
-
-Reads a CSV of registers (name,x_um,y_um) and one of regions (region,x0,y0,x1,y1 in um);
-writes the clusters (cluster,region,x_um,y_um,covered) to --out and a line a region to
-standard output.
-"""
+"""Choose the centres of the spare cell clusters from the registers' places."""
 
 import argparse
 import csv
@@ -81,8 +69,20 @@ def main():
                     if abs(rx - x) + abs(ry - y) <= args.radius:
                         yield index
 
-    # Candidates: each distinct register place (to 0.5 um) outside the keep-outs.
-    candidates = sorted({(round(x * 2) / 2, round(y * 2) / 2) for _, x, y in registers if allowed(x, y)})
+    # Candidates: each distinct register place (to 0.5 um) outside the keep-outs, never a
+    # grid point. A place inside a keep-out offers the points just beyond its edges
+    # instead. Greedy cover then takes, again and again, the candidate that covers the
+    # most registers still uncovered.
+    places = set()
+    for _, x, y in registers:
+        places.add((x, y))
+        for band_y0, band_y1 in bands:
+            if band_y0 <= y <= band_y1:
+                places.update({(x, band_y0 - 0.5), (x, band_y1 + 0.5)})
+        for box_x0, box_y0, box_x1, box_y1 in boxes:
+            if box_x0 <= x <= box_x1 and box_y0 <= y <= box_y1:
+                places.update({(x, box_y0 - 0.5), (x, box_y1 + 0.5), (box_x0 - 0.5, y), (box_x1 + 0.5, y)})
+    candidates = sorted({(round(x * 2) / 2, round(y * 2) / 2) for x, y in places if allowed(x, y)})
     if not candidates:
         sys.exit("spare_sites: every register lies in a keep-out band")
     covered = [False] * len(registers)
