@@ -39,7 +39,7 @@ endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,,$(PNR_NETLIST)))
 $(eval $(call pnr_stage,2_scan_swap,flow/scan_swap.tcl,1_floorplan,))
-$(eval $(call pnr_stage,3_pins,flow/pins.tcl,2_scan_swap,))
+$(eval $(call pnr_stage,3_pins,flow/pins.tcl,2_scan_swap,flow/pins_release_12.tcl))
 $(eval $(call pnr_stage,4_power,flow/power.tcl,3_pins,))
 $(eval $(call pnr_stage,5_slices,flow/slices.tcl,4_power,flow/row_sites.tcl))
 $(eval $(call pnr_stage,6_place,flow/place.tcl,5_slices,flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_sites.py \
