@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF with its cells coloured by floorplan region, and the fixed slice registers apart."""
+"""Draw a placed DEF with its cells coloured by floorplan region, and the slice registers and spare cells apart."""
 import argparse
 import csv
 import re
@@ -15,6 +15,7 @@ COLORS = {
     "west strip": (60, 210, 220),
     "slice": (250, 60, 60),
     "hub slice": (255, 255, 255),
+    "spare": (255, 230, 0),
 }
 BACKGROUND = (15, 15, 30)
 
@@ -72,6 +73,7 @@ def main():
         fill(x1, y1, x2, y2, COLORS["macro"])
 
     counts = {}
+    spares = []
     with open(args.def_path) as handle:
         units = 1000
         for line in handle:
@@ -82,12 +84,19 @@ def main():
                 continue
             name = match.group(1).replace("\\", "")
             x, y = int(match.group(3)) / units, int(match.group(4)) / units
-            if name in slices:
+            if name.startswith("spare_"):
+                spares.append((x, y))
+                kind = "spare"
+            elif name in slices:
                 kind = "hub slice" if slices[name] in ("window", "score") else "slice"
             else:
                 kind = region_of(x, y, boxes, row_bottom, row_top)
             counts[kind] = counts.get(kind, 0) + 1
             fill(x, y, x + 0.4, y + 0.27, COLORS[kind])
+
+    # A spare cell is a dot too small to see, so each one gets a 2 um square on top.
+    for x, y in spares:
+        fill(x - 1.0, y - 1.0, x + 1.0, y + 1.0, COLORS["spare"])
     write_png(args.png, pixels)
     for kind in COLORS:
         if kind in counts:
