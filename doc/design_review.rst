@@ -262,7 +262,8 @@ release 1.1) was reviewed before work began. Its findings:
      - high
      - HELD is tested inside the existing runs: the backpressure run, the reset run, and
        a ``STAT_FLAGS`` read at the end of every run.
-     - The patched bench (eco/tb.patch), bench 16 of 16 in runs signoff-record-eco and signoff-release-12
+     - The patched bench of release 1.2 (in tb/ since release 1.3), bench 16 of 16 in runs
+       signoff-record-eco, signoff-release-12 and signoff-release-13
    * - E2
      - A variant that keeps the run name ``lupus_eft`` shares the record rows with 1.1;
        ``[frozen]`` in a shared file would bind the 1.1 run too.
@@ -291,3 +292,67 @@ release 1.1) was reviewed before work began. Its findings:
      - The ECO configuration lists three faults that must fail ``bench``; the mutants
        check passes on the patched RTL.
      - faults 3 of 3 and mutants 2 of 2 in runs signoff-record-eco and signoff-release-12
+
+Review of the plan of release 1.3
+---------------------------------
+
+The plan of release 1.3 (the HELD change in the RTL, a new layout with spare cells) was
+reviewed once before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - F1
+     - The plan said that the lock holds the patched testbench while it still held that
+       of 1.1. Rolling in the testbench patch then fails the lock comparison on every
+       landing, and keeping the old bench lets the fault "HELD stuck at 0" pass it.
+     - high
+     - The lock holds the 1.1 testbench with the patch applied, equal to the patched copy
+       of the 1.2 release build. The roll-in of both patches is the first landing, with
+       the lock comparison passing on it.
+     - ``signoff lock`` in CI on the first landing of this release (commit 2e1a30c
+       rolls the bench in); faults 3 of 3 in CI
+       and in runs signoff-record-13 and signoff-release-13
+   * - F2
+     - The floorplan script sizes the die from the netlist's area, with about 37 um² of
+       margin before the core gains a row. The patched RTL synthesizes to about 160 um²
+       more, so the die grows to 481 rows, fails the outline goal and every pin moves.
+     - high
+     - The outline is fixed at that of 1.2. The starting utilization is derived from the
+       patched netlist (53.29%, 53.42% with the spares) and meets the floorplan check and
+       the own check before layout. Every signal pin is fixed at its place of 1.2.
+     - The floorplan check in CI (53.29% within 53.0 ± 0.5); the own utilization check;
+       the pin, outline and strap tables regenerated from the views of the release build,
+       equal to those of 1.2
+   * - F3
+     - A ``dont_touch`` spare flop stops the tree builder, and a spare flop with its clock
+       tied is an unclocked register that the constrained check and the early run count.
+     - high
+     - Spare flops hang on the ungated ``clk`` net before the tree is built and carry no
+       ``dont_touch``. Spare gates and tie cells keep it.
+     - The tree stage; the constrained check in runs signoff-record-13 and
+       signoff-release-13; the early run in CI; the own clock tree check (96 of 96 spare
+       flops clocked from the tree)
+   * - F4
+     - A spare flop with SE tied fails the own ``scan_en`` check, one off the chains fails
+       the CI floorplan check, and a later change that uses it leaves a functional flop
+       outside full scan.
+     - medium
+     - Each spare flop is a working scan flop: SE on ``scan_en``, stitched into a ``clk``
+       chain within the chains' balance, and only D tied.
+     - The own scan shift check through every chain and the own ``scan_en`` check (96 of
+       96 spare flops each); the floorplan check in CI (chain balance)
+   * - F5
+     - A release run at the commit of the record run still reads the 1.1 rows of
+       ``lupus_eft`` (81,529 synthesized cells), about 3% off the patched design, and
+       fails the record check.
+     - medium
+     - The record run comes first, from a clean checkout, and ``runs/signoff.csv`` is
+       committed alone. The release run then runs at that commit.
+     - Runs signoff-record-13 and signoff-release-13 (README)

@@ -240,8 +240,22 @@ and is rounded to whole rows of 0.27 um.
 The estimate of 49,500 cells gives ``A_cell``. About 11,700 of them are ``SDFHx1``
 at 0.365 um², and the rest average about 0.115 um², so
 ``A_cell = 11,700 x 0.365 + 37,800 x 0.115 = 8,600 um²``. The core is then 453 rows
-(122.3 um) high and 502.2 um wide. The first synthesis fixes ``A_cell``, and the
-floorplan follows the formula from there.
+(122.3 um) high and 502.2 um wide. The first synthesis fixed ``A_cell``, and the
+floorplan followed the formula up to release 1.2.
+
+Since release 1.3 the outline is fixed at that of releases 1.1 and 1.2, because ten
+instances of the macro are placed in the chip: a die of 535.68 x 133.92 um and a core of
+531.36 x 129.60 um (480 rows, 68,864.3 um²). The starting utilization is now derived from
+the netlist instead of setting the die. The patched RTL gives ``A_cell`` = 12,797.5 um²
+after scan replacement, 161.2 um² more than the 12,636.3 um² of release 1.1, so
+
+``(12,797.5 + 23,900.1) / 68,864.3 = 53.29%``.
+
+The 720 spare cells (91.0 um², see "Spare cells") are placed after the first global
+placement and are not in this figure. Counted in, they give 53.42%. Both lie inside
+the floorplan check (53.0 ± 0.5%) and the own utilization check (53.0 ± 1.0%). The
+formula would have given 481 rows for the patched netlist, since release 1.1 had only
+about 37 um² in hand before the core gained a row.
 
 The bank row takes 84 um of the height, which leaves about 38 um for the two bands,
 split 14 to 26. The split follows the wiring. The south band carries four 144-bit
@@ -330,10 +344,13 @@ clocks the bank's registers about a level after the registers' mean, so a scan c
 never starts or ends on one of them, because its first and last flops are the port
 registers of its scan ports and must stay within 50 ps of that mean.
 
-The template SRAM taps the tree beside the leaf buffer of its patch gate, with no
-branch buffer, and leads its patch registers by the gate and the tree below it,
-about 45 ps at FF. With a branch buffer, the tree stage added 1,252 hold cells on the
-patch registers (run route-branch-t). Its registers on the tree have their logic as
+The template SRAM taps the tree on the net above the leaf buffer of its patch gate,
+with no branch buffer, and leads its patch registers by the gate and the tree below
+it, about 45 ps at FF. With a branch buffer, the tree stage added 1,252 hold cells on
+the patch registers (run route-branch-t). The tap stands at the patch gate. When it
+stood at the leaf buffer, a leaf that the tree builder shared with two gates across
+the hub put it 52 um west of the gate, and the lead fell to 12 ps at FF (run
+place-spares-a in runs/). Its registers on the tree have their logic as
 hold margin, and its inputs kept at least 22 ps of hold at FF on route-branch-i.
 
 Report FIFO depth. An event holds its reservation from acceptance to ``T + 7`` at
@@ -383,6 +400,102 @@ about 94,000 placed cells and 16 give about 100,000, so ``N_TRACKS`` is 12, the
 nearest to 50,000 in the range. No value in the range comes near 50,000, so the
 planned size is corrected to about 100,000 placed cells, which is the size that the
 sign-off limits carry, and no logic was removed to approach the estimate.
+
+Spare cells
+-----------
+
+A change after masks can be made in the metal layers alone only if the cells that it
+needs are already placed. Release 1.2 had none, so its HELD change needed new base
+layers. Since release 1.3 the layout carries clusters of spare cells for such a change.
+They are the one kind of cell that serves no function today. We keep them because a
+metal-only change costs a fraction of new base layers, and the spares cost 0.13 points
+of utilization and their leakage (reported as a power group of their own).
+
+Masters. A cluster holds 15 cells:
+
+================  =====  ================================================
+Master            Count  Use
+================  =====  ================================================
+``SDFHx1``        2      a register, the design's scan flop
+``INVx1``         2      inversion, and AND and OR with a NAND or NOR
+``NAND2x1``       2      two-input logic
+``NOR2x1``        2      two-input logic
+``NAND3x1``       1      three-input logic
+``NOR3x1``        1      three-input logic
+``AO21x1``        1      AND-OR
+``OA21x2``        1      OR-AND
+``BUFx4``         1      repair buffer
+``BUFx2``         1      hold buffer, the master that hold repair uses most
+``TIELOx1``       1      holds every spare input and the flops' D low
+================  =====  ================================================
+
+The kinds cover the 19 cells of the release 1.2 change without a new master. Its
+four scan flops map onto ``SDFHx1``, its two inverters, two NOR2, two NOR3, the NAND2
+and the OA21 onto their own kinds, and the rest as follows:
+
+===========  =====  =====================================================
+Cell of 1.2  Count  Built from spares
+===========  =====  =====================================================
+AND2         2      NAND2 and INV
+AND3         1      NAND3 and INV
+AND5         1      NAND3 and NAND2 into NOR2
+AO22         1      AO21 with an AND2 (NAND2 and INV) on its B input
+AO31         1      NAND3 and INV into NAND2
+AO32         1      NAND3 and NAND2 into NAND2
+===========  =====  =====================================================
+
+That is 4 ``SDFHx1``, 7 INV, 8 NAND2, 3 NOR2, 4 NAND3, 2 NOR3, one AO21 and one OA21,
+which four clusters hold.
+
+Clusters. The script finds the regions from the macros' places (west strip, north
+band, the four channels, the hub and the south band) and reads every register's place
+after the first global placement. The centres are register places, chosen by greedy
+cover: each one is the place that brings the most registers not yet covered within
+30 um (Manhattan), until all are covered. No centre is taken in the band of y 31.5 to
+45.5 um, the fullest gcells of release 1.1's global route along the banks' lower edges
+(up to 145%), or over a macro and 3 um around it. A register inside such a keep-out
+offers the points just beyond its edges instead. A cluster's cells stand in three rows
+a site apart, the flops in the middle row. No cell is more than 4 um from its centre
+but in one cluster beside the hub's score slices, whose flops stand 8.2 um away. The
+10 um between the 30 um cover and the 40 um aim leave room for that and for the moves
+of legalization, repair and the tree.
+
+The cover gives 48 clusters:
+
+==============  ========  =====
+Region          Clusters  Cells
+==============  ========  =====
+channel 0-1     3         45
+channel 2-3     4         60
+channel 4-5     3         45
+channel 6-7     3         45
+hub             11        165
+north band      8         120
+south band      16        240
+west strip      0         0
+total           48        720
+==============  ========  =====
+
+The west strip needs none, since its registers are within reach of the bands'
+clusters. By master that is 96 ``SDFHx1``, INV, NAND2 and NOR2, and 48 of each other
+kind, tie cells included.
+
+Budget. The 720 spare cells are 0.75% of the 95,602 placed cells after placement,
+against 1%, and take 91.0 um². The starting utilization with them is 53.42% (see
+"Floorplan").
+
+Connections. Spare gates and tie cells are ``dont_touch``, so repair and buffering
+leave them alone. Each gate has its inputs on the cluster's tie net and its output
+open. A spare flop is a working scan flop. It hangs on the ungated ``clk`` net before
+the tree is built, so the tree builder gives it the nearest leaf, and its SE is on
+``scan_en``. The location stitch puts it on a ``clk`` chain within the chains'
+balance, and only its D is tied. A later change then rewires D and QN and keeps full
+scan. The flops carry no ``dont_touch``, because a ``dont_touch`` sink stops the tree
+builder, and a flop with its clock tied would be an unclocked register.
+
+The own spare check measures the distance from every register to the nearest spare of
+each master on the routed layout, and the spares' share of the placed cells. The scan
+shift, scan_en, clock tree and views checks count the spare flops by name.
 
 Timing
 ------

@@ -412,3 +412,95 @@ Each run has its own record in this folder.
      - not read
      - 0
      - 37,645 and 37,648 (sign-off)
+   * - place-spares-a
+     - 56bee80 (release 1.3: patched RTL, fixed outline, spare cells)
+     - final database and GDS; the template SRAM's tap at its gate's leaf buffer
+     - +51.5 (flow)
+     - 0
+     - +5.5 (flow)
+     - not read
+     - 0 (router markers)
+     - 38,297 (flow)
+   * - tree-nospares
+     - 56bee80 without the spare stage (uncommitted)
+     - clock tree, as a control
+     - not kept
+     - not kept
+     - not kept
+     - not read
+     - not run
+     - 37,732 (flow, at placement)
+   * - route-spares-b
+     - 9eeb53e
+     - final database and GDS; the template SRAM's tap at its gate
+     - +60.2 (flow)
+     - 0
+     - +5.7 (flow)
+     - not read
+     - 0 (router markers)
+     - 38,251 (flow)
+   * - signoff-spares-b
+     - b25b92c (layout route-spares-b)
+     - ``make signoff``: SIGNOFF FAIL, electrical (three ``scan_en`` slews) and record
+       (the rows of 1.1); own checks 10 of 10
+     - +72.3 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - not read
+     - 0
+     - 38,046 (sign-off)
+   * - route-scan-en-c
+     - 0913e06 (built uncommitted from route-spares-b's placement)
+     - final database; ``signoff run --only electrical,slack`` passed
+     - +79.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - not read
+     - 0 (router markers)
+     - 38,346 (flow)
+   * - route-nospares-c
+     - 0913e06 without the spare stage (uncommitted)
+     - final database, as a control
+     - +64.2 (flow)
+     - 0
+     - +7.2 (flow)
+     - not read
+     - not read
+     - 38,072 (flow)
+   * - signoff-record-13-try
+     - 0913e06
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone, stopped after about 30
+       minutes because the pins had moved
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - not reached
+   * - place-pins-d
+     - 3d817ab
+     - global placement; the spare cover stopped (8 registers beyond every allowed centre)
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - not reached
+   * - route-pins-d
+     - 5ce8871 (signal pins of release 1.2)
+     - final database and GDS
+     - +61.4 (flow)
+     - 0
+     - +2.0 (flow)
+     - not read
+     - 0 (router markers)
+     - 38,172 (flow)
+   * - route-nospares-d
+     - 5ce8871 without the spare stage (uncommitted)
+     - final database, as a control
+     - +70.1 (flow)
+     - 0
+     - +3.8 (flow)
+     - not read
+     - 0 (router markers)
+     - 38,052 (flow)
