@@ -6,6 +6,12 @@ the corners that the stage times, in ps, and a positive WNS column gives the wor
 Area is the standard cells, taps included from placement on, plus the 23,900 um2 of macros.
 Each run has its own record in this folder.
 
+``runs/signoff.csv`` holds the figures that sign-off's record check compares against. The
+rows of ``lupus_eft`` come from signoff-record-13 (release 1.3). The rows of
+``lupus_eft-eco`` were written by release 1.2 (signoff-record-eco, written again unchanged
+by signoff-record-12) and stay as a record of that release: its configuration left main
+with release 1.3, so no run reads them now.
+
 .. list-table::
    :header-rows: 1
 
@@ -504,3 +510,23 @@ Each run has its own record in this folder.
      - not read
      - 0 (router markers)
      - 38,052 (flow)
+   * - signoff-record-13
+     - 5ce8871 (layout route-pins-d, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone: SIGNOFF PASS (29 passed),
+       own checks 10 of 10; wrote the rows of ``lupus_eft`` in ``runs/signoff.csv``
+     - +81.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not read
+     - 0
+     - 37,967 (sign-off)
+   * - signoff-release-13
+     - 797f58f (layout route-pins-d, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone: SIGNOFF PASS (30
+       passed), record check 16 of 16, own checks 10 of 10; release 1.3
+     - +81.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - not read
+     - 0
+     - 37,967 (sign-off)
