@@ -150,6 +150,8 @@ cells (0.74%). The scan shift, ``scan_en``, clock tree and views checks each cou
 96 spare flops. The pin, outline and strap tables that ``flow/views_tables.py`` wrote from
 the release run's views equal those of release 1.2 (commit bd936f2), line for line.
 
-Not run here: ``make checks-bad`` (each own check on its bad input), which ran by hand on
-the working build for the spare check (``runs/spares.rst``); the drc check's deck ran on
-152 of the die's 756 windows, as it samples them.
+``make checks-bad`` (each own check on a broken copy of its input) is not part of ``make
+signoff``. It ran on the working build of route-pins-d, whose final DEF equals the release
+build's, and every check failed on its bad input as it must. The spare check's copy without
+the hub's spares left 3,657 registers beyond 40 um (up to 65.80 um). The drc check's deck
+ran on 152 of the die's 756 windows, as it samples them.
