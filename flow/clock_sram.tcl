@@ -11,10 +11,6 @@ set sram_tap_buffer BUFx12_ASAP7_75t_SL
 set sram_branch_buffer BUFx12_ASAP7_75t_SL
 set sram_match_buffer BUFx12_ASAP7_75t_SL
 
-proc is_register {inst} {
-  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
-}
-
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }

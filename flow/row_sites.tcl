@@ -26,12 +26,24 @@ proc load_row_sites {{fixed_only 0}} {
   }
 }
 
-# The nearest free x from x along dir (+1 east, -1 west) for a cell of width
-# w in the row at y, inside one row piece; x is the cell's west edge.
-proc free_x {y x w dir} {
-  if {![dict exists $::rows $y]} {
-    error "no row at y [expr {$y / double($::dbu)}]"
+# The nearest free x from x for a cell of width w in the row at y, inside one
+# row piece and on its site grid; x is the cell's west edge. The search runs
+# along dir (+1 east, -1 west), or both ways for dir 0 with a tie going east,
+# and stops beyond reach when one is given. Returns x and the row's orient,
+# or an empty list when nothing fits.
+proc free_x {y x w dir {reach ""}} {
+  if {$dir == 0} {
+    set east [free_x $y $x $w 1 $reach]
+    set west [free_x $y $x $w -1 $reach]
+    if {$west eq "" || ($east ne "" && [lindex $east 0] - $x <= $x - [lindex $west 0])} {
+      return $east
+    }
+    return $west
   }
+  if {![dict exists $::rows $y]} {
+    return {}
+  }
+  set start $x
   for {set tries 0} {$tries < 1000} {incr tries} {
     set piece {}
     foreach candidate [dict get $::rows $y] {
@@ -54,13 +66,16 @@ proc free_x {y x w dir} {
         }
       }
       if {$best eq ""} {
-        error "no room in the row at y [expr {$y / double($::dbu)}]"
+        return {}
       }
       set x $best
       continue
     }
     lassign $piece x0 x1 orient site
     set x [expr {$x0 + ($dir > 0 ? int(ceil(($x - $x0) / double($site))) : int(floor(($x - $x0) / double($site)))) * $site}]
+    if {$reach ne "" && abs($x - $start) > $reach} {
+      return {}
+    }
     set blocked ""
     if {[dict exists $::taken $y]} {
       foreach span [dict get $::taken $y] {
@@ -77,13 +92,17 @@ proc free_x {y x w dir} {
     lassign $blocked s0 s1
     set x [expr {$dir > 0 ? $s1 : $s0 - $w}]
   }
-  error "no free site in the row at y [expr {$y / double($::dbu)}]"
+  return {}
 }
 
 set sites {}
 proc place_fixed {group inst x y dir} {
   set w [[$inst getMaster] getWidth]
-  lassign [free_x $y $x $w $dir] x orient
+  set found [free_x $y $x $w $dir]
+  if {$found eq ""} {
+    error "no free site for [$inst getName] in the row at y [expr {$y / double($::dbu)}]"
+  }
+  lassign $found x orient
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM

@@ -102,6 +102,14 @@ proc bank_prefix {sram} {
   return $prefix
 }
 
+# REGISTERS
+# Flip-flops and latches. The clock gates (ICG) are sequential cells too, but
+# they are not registers.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
 # FILL
 # Widest first, so wide decaps take most of each gap and the fill count stays
 # low. Each gap takes the cells of its neighbours' threshold voltage, so all

@@ -14,9 +14,7 @@ proc registers {pattern {exclude ""}} {
   set found {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]] && [regexp $pattern $name]
-        && ($exclude eq "" || ![regexp $exclude $name])} {
+    if {[is_register $inst] && [regexp $pattern $name] && ($exclude eq "" || ![regexp $exclude $name])} {
       lappend found $inst
     }
   }

@@ -42,8 +42,7 @@ set stream [open $reports/spare_registers.csv w]
 puts $stream "name,x_um,y_um"
 set register_count 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+  if {![is_register $inst]} {
     continue
   }
   set box [$inst getBBox]
@@ -100,46 +99,20 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Whether cells of the given widths fit side by side from x in the row at y,
-# a site apart, inside one row piece and on no taken site.
-proc line_fits {y x widths} {
-  if {![dict exists $::rows $y]} {
-    return 0
-  }
-  set total [expr {[::tcl::mathop::+ {*}$widths] + ([llength $widths] - 1) * round(0.054 * $::dbu)}]
-  foreach piece [dict get $::rows $y] {
-    lassign $piece x0 x1 orient site
-    if {$x < $x0 || $x + $total > $x1 || ($x - $x0) % $site != 0} {
-      continue
-    }
-    if {[dict exists $::taken $y]} {
-      foreach span [dict get $::taken $y] {
-        lassign $span s0 s1
-        if {$x < $s1 && $x + $total > $s0} {
-          return 0
-        }
-      }
-    }
-    return $orient
-  }
-  return 0
-}
+set site_width [[lindex [$block getRows] 0] getSpacing]
 
-# The row and x nearest to (x, y) where a line fits: rows outwards from the
-# wanted one, x outwards a site at a time, up to 6 rows and 8 um.
-proc place_line {x y widths} {
-  set site [expr {round(0.054 * $::dbu)}]
+# The row and x nearest to (x, y) where a line of the given width fits: rows
+# outwards from the wanted one, up to 6 away, and in each row the nearest x
+# on the site grid within 150 sites (8.1 um) either way.
+proc place_line {x y width} {
   set core_x [[$::block getCoreArea] xMin]
-  set x [expr {$core_x + (($x - $core_x) / $site) * $site}]
+  set x [expr {$core_x + (($x - $core_x) / $::site_width) * $::site_width}]
   foreach dy {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
     set row_y [expr {$y + $dy * $::row_height}]
-    for {set step 0} {$step <= 150} {incr step} {
-      foreach trial [list [expr {$x + $step * $site}] [expr {$x - $step * $site}]] {
-        set orient [line_fits $row_y $trial $widths]
-        if {$orient ne "0"} {
-          return [list $trial $row_y $orient]
-        }
-      }
+    set found [free_x $row_y $x $width 0 [expr {150 * $::site_width}]]
+    if {$found ne ""} {
+      lassign $found line_x orient
+      return [list $line_x $row_y $orient]
     }
   }
   error "no room for a line of spare cells near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
@@ -157,7 +130,6 @@ set scan_enable [$block findNet scan_en]
 if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
   error "no clk or scan_en net for the spare flip-flops"
 }
-set spare_site_width [expr {round(0.054 * $dbu)}]
 set stream [open $pnr_dir/spares.csv w]
 puts $stream "cluster,region,instance,master,x_um,y_um"
 set by_master {}
@@ -182,8 +154,8 @@ foreach entry $clusters {
       }
     }
     set widths [lmap master $masters {$master getWidth}]
-    set width [expr {[::tcl::mathop::+ {*}$widths] + ([llength $widths] - 1) * $spare_site_width}]
-    lassign [place_line [expr {$centre_x - $width / 2}] [expr {$centre_y + $dy * $row_height}] $widths] \
+    set width [expr {[::tcl::mathop::+ {*}$widths] + ([llength $widths] - 1) * $site_width}]
+    lassign [place_line [expr {$centre_x - $width / 2}] [expr {$centre_y + $dy * $row_height}] $width] \
       x y orient
     foreach name $names master $masters {
       set inst [odb::dbInst_create $block $master $name]
@@ -192,9 +164,9 @@ foreach entry $clusters {
       $inst setPlacementStatus FIRM
       set w [$master getWidth]
       dict lappend taken $y [list $x [expr {$x + $w}]]
-      set offset [expr {(abs($x + $w / 2.0 - $centre_x) + abs($y + $row_height / 2.0 - $centre_y - $row_height / 2.0)) / $dbu}]
+      set offset [expr {(abs($x + $w / 2.0 - $centre_x) + abs($y - $centre_y)) / $dbu}]
       set worst_offset [expr {max($worst_offset, $offset)}]
-      set x [expr {$x + $w + $spare_site_width}]
+      set x [expr {$x + $w + $site_width}]
       lappend cells $inst
     }
   }
