@@ -13,6 +13,15 @@ PLACED_NETLIST ?= $(BUILD)/pnr/6_place.v
 FINAL_DEF ?= $(BUILD)/pnr/final.def
 FLOORPLAN_CHECK ?=
 
+# The change after release 1.3 (CONTROL.SPAWN_OFF) is built from a patched copy of the RTL,
+# the testbench and the constraints, and made in metal alone on the final database of 1.3.
+# Its make include is in tools/ with the rest of the flow.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_CONFIG := signoff/lupus_eft-eco.toml
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
 .PHONY: all synth place eq early check-floorplan bench model signoff test checks checks-bad FORCE
 all: synth
 
@@ -57,7 +66,8 @@ check-floorplan: $(PLACED_DEF)
 # without the set_driving_cell lines, which would count the port driver into every arc of the
 # model, and a session of the sign-off timer for each mode's standalone SDC.
 VIEW_TIMER ?= sta
-VIEW_PNR_DIR ?= $(PNR_DIR)
+# They are the hand-off of the ECO'd database unless VIEW_PNR_DIR names another layout folder.
+VIEW_PNR_DIR ?= $(ECO_PNR_DIR)
 VIEW_DIR ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -118,15 +128,57 @@ views-tables: views
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# ECO SOURCES
+# The change after release 1.3 is a patch on the RTL, one on the testbench and reference model,
+# and one on the constraints. Make applies them to a copy, so the files at the root, the locked
+# testbench among them, stay those of 1.3 and still rebuild its database.
+.PHONY: eco-src eco-bench
+eco-src: $(ECO_SRC)/design.json
+
+$(STAMP_DIR)/eco_src.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv constraints/*.sdc) $(ECO_PATCHES) \
+	  eco/design_json.py | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco_src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch_file || { rm -rf $(ECO_SRC); exit 1; }; done
+	python3 eco/design_json.py --source $(ECO_SRC) --out $@
+
+eco-bench: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,faults --out $(BUILD)/signoff-eco-bench
+
+# MASKS OF THE ECO
+# The wires and vias that the change moved, by layer, and the DRC windows that they touch. The
+# drc check samples a fifth of the windows by its seed, so further draws (signoff run --only drc
+# --seed N --out build/drc-seed-N) are read with the whole run's own to find which of the
+# change's windows some draw checked.
+ECO_DRC_RUNS ?= $(wildcard $(BUILD)/signoff-eco/drc $(BUILD)/drc-seed-*/drc)
+.PHONY: eco-masks eco-drc-windows
+eco-masks: $(FINAL_DEF) $(ECO_PNR_DIR)/final.def
+	python3 flow/mask_changes.py $(FINAL_DEF) $(ECO_PNR_DIR)/final.def --windows-out $(ECO_PNR_DIR)/changed_windows.txt \
+	  --nets-out $(ECO_PNR_DIR)/changed_nets.txt | tee $(ECO_PNR_DIR)/mask_changes.txt
+
+eco-drc-windows: eco-masks
+	@if [ -z "$(ECO_DRC_RUNS)" ]; then echo "eco-drc-windows: no drc folder of lupus_eft-eco"; exit 1; fi
+	$(PNR_PYTHON) flow/drc_windows.py $(ECO_DRC_RUNS) --die $$(awk '/^DIEAREA/{print $$7 / 1000, $$8 / 1000; exit}' \
+	  $(ECO_PNR_DIR)/final.def) --touched $(ECO_PNR_DIR)/changed_windows.txt | tee $(ECO_PNR_DIR)/drc_windows.txt
+
 # PROTOCOL MODELS
 model:
 	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model
 
 # SIGN-OFF
-# The whole run on the final database, with the own checks and the hand-off views that one of
-# them reads running beside it; their logs are printed at the end, and their failures are the
-# next work as well. The run's power is then split by group.
+# Both levels of the build: lupus_eft on the final database of release 1.3, and lupus_eft-eco
+# on the database that the ECO stages make from it in metal alone. The own checks run on each
+# database in turn beside the whole runs, with the hand-off views that one of them reads, and
+# print their logs at the end; their failures are the next work as well. The two whole runs go
+# one after the other: side by side they once needed more memory than the machine has, and
+# under SIGNOFF_FLAGS=--record they must not write runs/signoff.csv at the same time. Each
+# run's power is then split by group.
 # A second make signoff in the same build folder is refused while the first holds its lock:
 # two runs in one folder spoil each other's checks. Every run starts in a session of its
 # own, so that a stop reaches every tool under them: an interrupt, a kill of make (which
@@ -135,32 +187,52 @@ model:
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
-.PHONY: signoff-locked
+.PHONY: signoff-locked checks-both checks-eco
 signoff:
 	@mkdir -p $(BUILD)
 	@exec 9> $(SIGNOFF_LOCK); \
 	if ! flock -n 9; then echo "signoff: another make signoff holds $(BUILD), so this one does not start"; exit 1; fi; \
 	$(MAKE) --no-print-directory signoff-locked
 
-signoff-locked: $(FINAL_DEF) $(BUILD)/pnr/final.gds
+signoff-locked: $(FINAL_DEF) $(BUILD)/pnr/final.gds $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.gds
 	status=0; start=$$(date +%s); groups=; \
 	minutes() { echo $$(( ($$(date +%s) - start) / 60 )); }; \
 	stop() { for group in $$groups; do kill -TERM -- -$$group 2>/dev/null; done; wait; }; \
 	trap stop EXIT; trap 'exit 130' INT; trap 'exit 143' TERM; trap 'exit 129' HUP; \
-	setsid $(MAKE) --no-print-directory checks < /dev/null > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	setsid $(MAKE) --no-print-directory checks-both < /dev/null > $(BUILD)/checks.log 2>&1 & checks=$$!; \
 	groups=$$checks; \
 	setsid $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-full < /dev/null & \
 	whole=$$!; groups="$$groups $$whole"; \
 	wait $$whole || status=1; echo "signoff: lupus_eft ended after $$(minutes) minutes"; \
+	setsid $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-eco < /dev/null & \
+	eco=$$!; groups="$$groups $$eco"; \
+	wait $$eco || status=1; echo "signoff: lupus_eft-eco ended after $$(minutes) minutes"; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
+	$(MAKE) --no-print-directory power-groups POWER_INSTANCES=$(BUILD)/signoff-eco/power/instances.tsv \
+	  POWER_DEF=$(ECO_PNR_DIR)/final.def POWER_CHANGE=$(ECO_PNR_DIR)/change_cells.txt || status=1; \
 	wait $$checks || status=1; groups=; \
 	cat $(BUILD)/checks.log; \
-	echo "signoff: whole run and own checks took $$(minutes) minutes"; \
+	echo "signoff: whole runs and own checks took $$(minutes) minutes"; \
 	exit $$status
+
+# The own checks of release 1.3's database, with its views in a folder of their own, and then
+# those of the ECO'd database, with the hand-off views.
+checks-both:
+	@status=0; \
+	echo "##### own checks of lupus_eft (release 1.3 database)"; \
+	$(MAKE) --no-print-directory checks VIEW_PNR_DIR=$(PNR_DIR) VIEW_DIR=$(BUILD)/views-13 \
+	  CHECK_VIEWS=$(BUILD)/views-13 CHECK_DIR=$(BUILD)/checks-13 || status=1; \
+	echo "##### own checks of lupus_eft-eco (ECO database)"; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
+	exit $$status
+
+checks-eco: $(ECO_NETLIST) $(ECO_PNR_DIR)/final.def
+	$(MAKE) --no-print-directory checks CHECK_FINAL_DEF=$(ECO_PNR_DIR)/final.def CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.csv \
+	  CHECK_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL_FILES)" CHECK_SDC=$(ECO_SDC) CHECK_DIR=$(BUILD)/checks-eco
 
 # CI
 # Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS ?= ci-bench place eq early check-floorplan
+TEST_STEPS ?= ci-bench eco-bench place eq early check-floorplan
 
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff-ci

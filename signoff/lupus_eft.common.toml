@@ -1,11 +1,4 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes stand in each configuration, since the ECO's constraints are a patched copy.
 
 # PORT BUDGETS IN THE OTHER MODE
 # The limits give the functional ports in func and the scan ports in shift. The SDC keeps the

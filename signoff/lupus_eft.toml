@@ -1,6 +1,15 @@
 include = ["signoff/lupus_eft.limits.toml", "signoff/lupus_eft.common.toml"]
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/synth/lupus_eft.v"
 def = "build/pnr/final.def"

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+"""Wires and vias that differ between two routed DEFs of one placement, by layer and by net."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+# Via masters of the kit's stack, by the metal layers that they join
+VIA_LAYER = {f"{low}{low + 1}": f"V{low}" for low in range(1, 9)}
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def via_layer(name, via_layers):
+    if name in via_layers:
+        return via_layers[name]
+    match = re.match(r"VIA(\d)(\d)", name)
+    if match and match.group(1) + match.group(2) in VIA_LAYER:
+        return VIA_LAYER[match.group(1) + match.group(2)]
+    raise ValueError(f"via {name} has no known cut layer")
+
+
+def read_vias(text):
+    """Cut layer of every via that the DEF defines."""
+    layers = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
+    if not section:
+        return layers
+    for block in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)", block)
+        cut = re.search(r"\+ LAYERS \S+ (\S+) \S+", block) or re.search(r"\+ RECT (V\d)", block)
+        if name and cut:
+            layers[name.group(1)] = cut.group(1)
+    return layers
+
+
+def parse_wiring(statement, via_layers):
+    """Shapes of one ROUTED or NEW statement as (layer, points, via or rect)."""
+    words = statement.split()
+    layer = words[0]
+    rest = " ".join(words[1:])
+    points = []
+    x = y = None
+    for match in POINT.finditer(rest):
+        px = x if match.group(1) == "*" else int(match.group(1))
+        py = y if match.group(2) == "*" else int(match.group(2))
+        points.append((px, py))
+        x, y = px, py
+    tail = POINT.sub(" ", rest).split()
+    tail = [word for word in tail if word not in ("TAPER", "+", "SHAPE", "STRIPE", "FOLLOWPIN", "COREWIRE", "IOWIRE",
+                                                   "RING", "BLOCKWIRE", "FILLWIRE", "DRCFILL")]
+    shapes = []
+    if "RECT" in tail:
+        numbers = [int(value) for value in re.findall(r"-?\d+", rest.split("RECT", 1)[1])][:4]
+        shapes.append((layer, tuple(points[:1]), ("RECT",) + tuple(numbers)))
+        return shapes
+    if len(points) >= 2:
+        shapes.append((layer, tuple(points), ()))
+    via_names = [word for word in tail if not re.fullmatch(r"-?\d+|N|S|E|W|FN|FS|FE|FW", word)]
+    if via_names and points:
+        shapes.append((via_layer(via_names[-1], via_layers), (points[-1],), (via_names[-1],)))
+    return shapes
+
+
+def read_nets(path, section_name):
+    text = open(path).read()
+    via_layers = read_vias(text)
+    section = re.search(rf"^{section_name} \d+ ;(.*?)^END {section_name}", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no {section_name} section")
+    nets = {}
+    for block in section.group(1).split(";\n"):
+        block = block.strip()
+        if not block.startswith("-"):
+            continue
+        name = block.split()[1]
+        shapes = set()
+        routed = re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\s+|\bNEW\s+", block)
+        for statement in routed[1:]:
+            statement = re.split(r"\s\+\s(?!SHAPE)", statement)[0]
+            statement = statement.split(" + SHAPE")[0] if " + SHAPE" in statement and "RECT" not in statement else statement
+            shapes.update(parse_wiring(statement.replace("\n", " "), via_layers))
+        nets[name] = shapes
+    return nets
+
+
+def shape_box(shape, half_width):
+    layer, points, extra = shape
+    if extra and extra[0] == "RECT":
+        x, y = points[0]
+        return (x + extra[1], y + extra[2], x + extra[3], y + extra[4])
+    xs = [p[0] for p in points]
+    ys = [p[1] for p in points]
+    return (min(xs) - half_width, min(ys) - half_width, max(xs) + half_width, max(ys) + half_width)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("base", help="routed DEF before the change")
+    parser.add_argument("changed", help="routed DEF after the change")
+    parser.add_argument("--window", type=float, default=10.0,
+                        help="largest window edge in um: the die is cut into equal windows no larger than this")
+    parser.add_argument("--units", type=int, default=1000, help="database units per um")
+    parser.add_argument("--windows-out", help="file for the windows that changed shapes touch, one 'column row' a line")
+    parser.add_argument("--nets-out", help="file for the nets whose wiring changed")
+    args = parser.parse_args()
+
+    layers_added = defaultdict(int)
+    layers_removed = defaultdict(int)
+    changed_nets = {}
+    windows = defaultdict(set)
+    die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                    open(args.changed).read(200000), re.M)
+    if not die:
+        raise ValueError(f"{args.changed}: no DIEAREA")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    columns = math.ceil((x1 - x0) / (args.window * args.units))
+    rows = math.ceil((y1 - y0) / (args.window * args.units))
+    step_x = (x1 - x0) / columns
+    step_y = (y1 - y0) / rows
+    for section in ("NETS", "SPECIALNETS"):
+        base = read_nets(args.base, section)
+        changed = read_nets(args.changed, section)
+        for name in sorted(set(base) | set(changed)):
+            before = base.get(name, set())
+            after = changed.get(name, set())
+            if before == after:
+                continue
+            changed_nets[name] = section
+            for shapes, counter in ((after - before, layers_added), (before - after, layers_removed)):
+                for shape in shapes:
+                    counter[shape[0]] += 1
+                    left, bottom, right, top = shape_box(shape, 20)
+                    left, right, bottom, top = left - x0, right - x0, bottom - y0, top - y0
+                    for column in range(max(0, int(left // step_x)), min(columns - 1, int(right // step_x)) + 1):
+                        for row in range(max(0, int(bottom // step_y)), min(rows - 1, int(top // step_y)) + 1):
+                            windows[(column, row)].add(name)
+
+    layers = sorted(set(layers_added) | set(layers_removed), key=lambda name: (name[0] != "M", name))
+    print(f"mask changes: {len(changed_nets)} nets with changed wiring "
+          f"({sum(1 for s in changed_nets.values() if s == 'SPECIALNETS')} special)")
+    for layer in layers:
+        print(f"mask changes: {layer}: {layers_added[layer]} shapes added, {layers_removed[layer]} removed")
+    print(f"mask changes: layers changed: {', '.join(layers) if layers else 'none'}")
+    print(f"mask changes: {len(windows)} of the die's {columns} x {rows} windows "
+          f"({step_x / args.units:.2f} x {step_y / args.units:.2f} um) touched")
+    if args.windows_out:
+        with open(args.windows_out, "w") as stream:
+            for (column, row), names in sorted(windows.items()):
+                stream.write(f"{column} {row} {' '.join(sorted(names))}\n")
+    if args.nets_out:
+        with open(args.nets_out, "w") as stream:
+            stream.write("\n".join(sorted(changed_nets)) + "\n")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, ValueError) as error:
+        print(f"mask changes: cannot run: {error}")
+        sys.exit(1)
