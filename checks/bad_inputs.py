@@ -212,7 +212,8 @@ def merge_scan_enable_leaves(source, target):
 
 
 # LAYOUT WITHOUT THE SPARE CELLS OF ONE REGION
-# The nets still name the removed cells, so the copy serves the spares check alone.
+# The removed cells' pins leave their nets too, which breaks the scan chains through them, so
+# the copy serves the spares check alone.
 def drop_spares(source, target, region="hub"):
     with open(source) as stream:
         lines = stream.readlines()
@@ -237,21 +238,75 @@ def drop_spares(source, target, region="hub"):
         stop(f"{source}: no spare cells of {region}")
     count = int(kept[header].split()[1])
     kept[header] = f"COMPONENTS {count - dropped} ;\n"
+    text = "".join(kept)
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    nets, pins = re.subn(rf"\s*\( spare_{region}_\d+_\w+ \S+ \)", "", text[start:end])
     with open(target, "w") as stream:
-        stream.writelines(kept)
-    print(f"bad_inputs: {dropped} spare cells of {region} removed")
+        stream.write(text[:start] + nets + text[end:])
+    print(f"bad_inputs: {dropped} spare cells of {region} removed, with {pins} pins on nets")
+
+
+# LAYOUT WITH ONE MORE SPARE IN USE
+# The spare goes in as a repair buffer on the output net of the nearest register that is not a
+# spare: its input leaves the tie net for that net, and it takes over one load of the net.
+def use_spare(source, target, spare="spare_north_00_bufx4_0"):
+    with open(source) as stream:
+        text = stream.read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    nets = text[start:end]
+    tied = re.findall(rf"\s*\( {re.escape(spare)} A \)", nets)
+    if len(tied) != 1 or f"( {spare} Y )" in nets:
+        stop(f"{source}: {spare} is not an unused spare with its input on one net")
+    tie = re.search(r"\n\s*- (\S+)[^;]*" + re.escape(tied[0]), nets).group(1)
+    if not tie.endswith("_tie"):
+        stop(f"{source}: the input of {spare} is on {tie}, not on a tie net")
+
+    placements = re.findall(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                            text[:start], re.M)
+    places = {name: (int(x), int(y)) for name, _, x, y in placements}
+    if spare not in places:
+        stop(f"{source}: {spare} is not placed")
+    x, y = places[spare]
+    registers = sorted((abs(int(rx) - x) + abs(int(ry) - y), name) for name, master, rx, ry in placements
+                       if re.match(r"(SDFH|DFF)", master) and not name.startswith("spare_"))
+    for _, register in registers[:50]:
+        output = f"( {register} QN )"
+        if nets.count(output) != 1:
+            continue
+        head = nets.rfind("\n    - ", 0, nets.index(output))
+        statement = nets[head:nets.index(";", nets.index(output))]
+        pins = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ", 1)[0])
+        loads = [(name, pin) for name, pin in pins
+                 if name != register and pin != "SI" and not name.startswith("spare_") and name != "PIN"]
+        if loads:
+            break
+    else:
+        stop(f"{source}: no register near {spare} with an output net to take a load from")
+    net = re.match(r"\n    - (\S+)", statement).group(1)
+    load = f"( {loads[0][0]} {loads[0][1]} )"
+    nets = nets.replace(tied[0], "", 1)
+    nets = nets.replace(statement, statement.replace(load, f"( {spare} A )", 1), 1)
+    nets += f"\n    - {spare}_y ( {spare} Y ) {load} + USE SIGNAL ;"
+    count = re.match(r"\nNETS (\d+) ;", nets)
+    nets = f"\nNETS {int(count.group(1)) + 1} ;" + nets[count.end():]
+    with open(target, "w") as stream:
+        stream.write(text[:start] + nets + text[end:])
+    print(f"bad_inputs: {spare} taken off {tie}, on {net} of {register}, driving {loads[0][0]}/{loads[0][1]}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swap-chain-list", "break-link", "drop-reset", "raise-slvt", "shrink-core",
-                                         "move-slice", "reclock", "merge-scan-enable-leaves", "drop-spares"])
+                                         "move-slice", "reclock", "merge-scan-enable-leaves", "drop-spares",
+                                         "use-spare"])
     parser.add_argument("inputs", nargs="+")
     args = parser.parse_args()
     handlers = {"swap-chain-list": swap_chain_list, "break-link": break_link, "drop-reset": None,
                 "raise-slvt": raise_slvt, "shrink-core": shrink_core, "move-slice": move_slice,
                 "reclock": reclock, "merge-scan-enable-leaves": merge_scan_enable_leaves,
-                "drop-spares": drop_spares}
+                "drop-spares": drop_spares, "use-spare": use_spare}
     if args.kind == "drop-reset":
         drop_reset(args.inputs[:-1], args.inputs[-1])
     else:

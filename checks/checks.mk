@@ -103,8 +103,8 @@ check-views: views
 	  --platform $(CHECK_PLATFORM) --work $(CHECK_DIR)/views
 
 # SPARE CELLS
-# A spare of each master within reach of every register, centre to centre. Tie cells count in
-# the share of the placed cells alone.
+# An unused spare of each master within reach of every register, centre to centre. Spares in
+# use count in the share of the placed cells, and tie cells count there alone.
 SPARE_MASTERS := $(addsuffix _ASAP7_75t_L,INVx1 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AO21x1 OA21x2 BUFx2 BUFx4 SDFHx1)
 SPARE_LIMITS := --masters $(SPARE_MASTERS) --radius 40 --max-share 1.0
 check-spares:
@@ -112,8 +112,10 @@ check-spares:
 
 # BAD INPUTS
 # Each check must fail on a broken copy of its input, and for the reason that was broken in.
-# The copies start from the placed and tree databases, which exist before the routed one. The
-# chains' order is the tree stage's, so the scan copies start from its database.
+# Most copies start from the placed and tree databases, which exist before the routed one. The
+# chains' order is the tree stage's, so the scan copies start from its database. The copy with
+# one more spare in use starts from CHECK_DEF, so that it holds the spares that a change on
+# that layout already uses.
 BAD_DIR := $(CHECK_DIR)/bad
 CHECK_BAD_DEF ?= $(PLACED_DEF)
 BAD_SRAMS := $(foreach bank,0 1 2 3 4 5 6 7,u_bank_$(bank).u_sram.macro/clk) u_update.spawn.template_sram.macro/clk
@@ -171,15 +173,21 @@ checks-bad: $(CELL_MODELS)
 	@python3 checks/bad_inputs.py drop-spares $(CHECK_BAD_DEF) $(BAD_DIR)/no_hub_spares.def hub
 	@$(call expect_fail,spares,[1-9][0-9]* registers beyond,\
 	  python3 checks/spares.py $(BAD_DIR)/no_hub_spares.def --platform $(CHECK_PLATFORM) $(SPARE_LIMITS))
+	@python3 checks/bad_inputs.py use-spare $(CHECK_DEF) $(BAD_DIR)/north_buffer_used.def spare_north_00_bufx4_0
+	@$(call expect_fail,spares_used,[1-9][0-9]* registers beyond,\
+	  python3 checks/spares.py $(BAD_DIR)/north_buffer_used.def --platform $(CHECK_PLATFORM) $(SPARE_LIMITS))
 	@echo "checks-bad: every check failed on its bad input"
 
 # POWER BY GROUP
-# Sign-off's power at the workload split by group, from the whole run's table of instances.
+# Sign-off's power at the workload split by group, from the whole run's table of instances. The
+# spares that the layout uses form the change's group. POWER_CHANGE may name the change's list of
+# cells (change_cells.txt of an ECO'd database), which must then name exactly those spares.
 POWER_INSTANCES ?= $(BUILD)/signoff-full/power/instances.tsv
 POWER_DEF ?= $(FINAL_DEF)
+POWER_CHANGE ?=
 .PHONY: power-groups
 power-groups:
-	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(POWER_DEF) \
-	  --limits signoff/lupus_eft.limits.toml \
+	python3 checks/power_groups.py --instances $(POWER_INSTANCES) --def $(POWER_DEF) --platform $(CHECK_PLATFORM) \
+	  --limits signoff/lupus_eft.limits.toml $(if $(POWER_CHANGE),--change $(POWER_CHANGE)) \
 	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(dir $(POWER_INSTANCES))../report.json)

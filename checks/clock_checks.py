@@ -11,7 +11,7 @@ import sys
 CHECKS = os.path.dirname(os.path.abspath(__file__))
 sys.dont_write_bytecode = True
 sys.path.insert(0, CHECKS)
-import layout  # noqa: E402
+import spare_use  # noqa: E402
 
 
 def fail(check, message):
@@ -193,16 +193,27 @@ def clock_tree(args):
     problems = []
     summary = []
     paths = make_reports(check, args, ["SS", "FF"])
-    spares = layout.spare_flops(layout.Def(args.design).components)
+
+    # SPARE FLIP-FLOPS
+    # An unused spare flop must hang on the clk tree. One in use is a register of the clock that
+    # its CLK net comes from. The tree balances both, so the mean and skew take both.
+    unused, in_use = spare_use.flop_roles(spare_use.read_layout(args.design, args.platform)[1])
+    spares = set(unused)
     for corner in ("SS", "FF"):
         report = read_report(check, paths[corner])
-        clocked = {instance_of(pin) for clock, kind, pin, *_ in report["sinks"] if clock == "clk" and kind == "REG"}
-        unclocked = [name for name in spares if name not in clocked]
-        print(f"{check}: clk at {corner}: {len(spares) - len(unclocked)} of {len(spares)} spare flip-flops clocked "
-              f"from the tree")
+        sink_clock = {instance_of(pin): clock for clock, kind, pin, *_ in report["sinks"] if kind == "REG"}
+        unclocked = [name for name in unused if sink_clock.get(name) != "clk"]
+        misclocked = [name for name, clock in in_use.items() if clock is None or sink_clock.get(name) != clock]
+        print(f"{check}: at {corner}: {len(unused) - len(unclocked)} of {len(unused)} unused spare flip-flops clocked "
+              "from the clk tree; "
+              + spare_use.in_use_summary(in_use, misclocked, "timed as registers of the clock of their CLK net"))
         if unclocked:
-            problems.append(f"{len(unclocked)} spare flip-flops not clocked from the clk tree at {corner}, "
+            problems.append(f"{len(unclocked)} unused spare flip-flops not clocked from the clk tree at {corner}, "
                             f"first {unclocked[0]}")
+        if misclocked:
+            first = misclocked[0]
+            problems.append(f"{len(misclocked)} spare flip-flops in use not timed on the clock of their CLK net at "
+                            f"{corner}, first {first} (net from {in_use[first]}, timed on {sink_clock.get(first)})")
         kinds = {instance_of(pin): (clock, kind, pin) for clock, kind, pin, *_ in report["sinks"]}
         port_registers = {}
         for instance, ports in report["ports"].items():
@@ -216,9 +227,12 @@ def clock_tree(args):
             mean, count = register_mean(report, clock)
             registers = [report["arrival"][pin] for name, kind, pin, *_ in report["sinks"]
                          if name == clock and kind == "REG"]
+            idle = sum(1 for name, kind, pin, *_ in report["sinks"]
+                       if name == clock and kind == "REG" and instance_of(pin) in spares)
             limit = max(args.percent / 100.0 * period, args.absolute)
-            print(f"{check}: {clock} at {corner}: {count} registers, insertion mean {mean:.1f} ps, "
-                  f"from {min(registers):.1f} to {max(registers):.1f} ps, skew {max(registers) - min(registers):.1f} ps")
+            print(f"{check}: {clock} at {corner}: {count - idle} registers and {idle} unused spare flip-flops, "
+                  f"insertion mean {mean:.1f} ps, from {min(registers):.1f} to {max(registers):.1f} ps, "
+                  f"skew {max(registers) - min(registers):.1f} ps")
 
             ports = port_registers.get(clock, [])
             if ports:

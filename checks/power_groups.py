@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Sign-off's power at the workload, split into the clock tree, registers, combinational cells, hold cells, SRAMs
-and spare cells."""
+"""Sign-off's power at the workload, split into the clock tree, registers, combinational cells, hold cells, SRAMs,
+unused spare cells and the spare cells that a change has used."""
 
 import argparse
 import csv
+import os
 import re
 import sys
 import tomllib
 
-GROUPS = ("clock tree", "registers", "combinational", "hold cells", "SRAMs", "spares")
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_use  # noqa: E402
+
+GROUPS = ("clock tree", "registers", "combinational", "hold cells", "SRAMs", "spares", "change")
 
 
 def fail(message):
@@ -17,26 +22,40 @@ def fail(message):
 
 
 # Instances that drive a clock net of the layout: tree buffers, clock gates and the SRAM taps.
-def clock_drivers(def_path):
-    drivers = set()
-    with open(def_path) as stream:
-        text = stream.read()
-    start = text.find("\nNETS ")
-    end = text.find("\nEND NETS", start)
-    if start < 0 or end < 0:
-        fail(f"no NETS section in {def_path}")
-    for net in re.split(r"\n\s*- ", text[start:end])[1:]:
-        if "+ USE CLOCK" not in net:
-            continue
-        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", net.split("+", 1)[0]):
-            if pin in ("Y", "GCLK"):
-                drivers.add(instance.replace("\\", ""))
+def clock_drivers(design, def_path):
+    drivers = {instance for net, use in design.net_use.items() if use == "CLOCK"
+               for instance, pin in design.nets[net] if pin in ("Y", "GCLK")}
     if not drivers:
         fail(f"no clock net drivers in {def_path}")
     return drivers
 
 
-def group_of(instance, cell, drivers):
+# CHANGE
+# The change's cells are the spares that the layout uses. A list of them, when given, must name
+# the same cells.
+def change_cells(connections, args):
+    used = spare_use.used_spares(connections)
+    if not args.change:
+        return set(used), f"{len(used)} spare cells in use in {args.def_path}"
+    try:
+        with open(args.change) as stream:
+            listed = {line.strip().replace("\\", "") for line in stream if line.strip()}
+    except OSError as error:
+        fail(f"cannot read {args.change}: {error}")
+    if not listed:
+        fail(f"no cells in {args.change}")
+    unlisted = sorted(set(used) - listed)
+    unused = sorted(listed - set(used))
+    if unlisted or unused:
+        fail(f"{args.change} and {args.def_path} disagree: {len(unused)} listed cells not used spares"
+             f"{f' (first {unused[0]})' if unused else ''}, {len(unlisted)} used spares not listed"
+             f"{f' (first {unlisted[0]})' if unlisted else ''}")
+    return listed, f"{len(listed)} cells of {args.change}, the spares in use in {args.def_path}"
+
+
+def group_of(instance, cell, drivers, change):
+    if instance in change:
+        return "change"
     if instance.startswith("spare_"):
         return "spares"
     if cell.startswith("fakeram"):
@@ -56,6 +75,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the layout that sign-off read")
     parser.add_argument("--limits", required=True, help="the limits file, whose [power] table states each SRAM's own figure")
     parser.add_argument("--total-mw", type=float, help="sign-off's power figure, which the groups must add up to")
+    parser.add_argument("--change", help="the spare cells that a change used, one name a line")
+    parser.add_argument("--platform", default="/opt/orfs/flow/platforms/asap7")
     args = parser.parse_args()
 
     # Sign-off adds the stated figure of each SRAM to what its typical view gives.
@@ -64,9 +85,15 @@ def main():
             stated = tomllib.load(stream)["power"]["macro_mw"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         fail(f"no stated SRAM power in {args.limits}: {error}")
-    drivers = clock_drivers(args.def_path)
+    try:
+        design, connections = spare_use.read_layout(args.def_path, args.platform)
+        drivers = clock_drivers(design, args.def_path)
+        change, source = change_cells(connections, args)
+    except (OSError, ValueError) as error:
+        fail(f"cannot read {args.def_path}: {error}")
     totals = {group: 0.0 for group in GROUPS}
     counts = {group: 0 for group in GROUPS}
+    seen = set()
     try:
         with open(args.instances) as stream:
             for number, row in enumerate(csv.DictReader(stream, delimiter="\t"), 2):
@@ -75,7 +102,8 @@ def main():
                 except (KeyError, TypeError, ValueError):
                     fail(f"{args.instances}: cannot read line {number}")
                 instance = row["instance"].replace("\\", "")
-                group = group_of(instance, row["cell"], drivers)
+                seen.add(instance)
+                group = group_of(instance, row["cell"], drivers, change)
                 totals[group] += watts * 1000.0
                 if group == "SRAMs":
                     if row["cell"] not in stated:
@@ -87,6 +115,10 @@ def main():
         fail(f"cannot read {args.instances}: {error}")
 
     total = sum(totals.values())
+    missing = change - seen
+    if missing:
+        fail(f"{len(missing)} cells of the change are not in {args.instances}, such as {sorted(missing)[0]}")
+    print(f"power_groups: change: {source}")
     for group in GROUPS:
         print(f"power_groups: {group:14s} {totals[group]:8.2f} mW  {counts[group]:6d} cells  "
               f"{100.0 * totals[group] / total:5.1f}%")

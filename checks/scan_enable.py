@@ -11,7 +11,7 @@ import time
 CHECKS = os.path.dirname(os.path.abspath(__file__))
 sys.dont_write_bytecode = True
 sys.path.insert(0, CHECKS)
-import layout  # noqa: E402
+import spare_use  # noqa: E402
 
 CHECK = "scan_enable"
 
@@ -159,7 +159,7 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
     paths = make_reports(args)
-    spares = layout.spare_flops(layout.Def(args.design).components)
+    unused, in_use = spare_use.flop_roles(spare_use.read_layout(args.design, args.platform)[1])
 
     problems = []
     summary = []
@@ -174,11 +174,24 @@ def main():
             problems.append(f"{len(inverted)} loads reached through an odd number of inverters, first {inverted[0]}")
         if sum(report["timed"].values()) != len(report["loads"]):
             problems.append(f"{len(report['loads'])} loads found, {sum(report['timed'].values())} timed at {corner}")
-        on_tree = {load["pin"].rsplit("/", 1)[0] for load in report["loads"]}
-        off_tree = [name for name in spares if name not in on_tree]
-        print(f"{CHECK}: {corner}: {len(spares) - len(off_tree)} of {len(spares)} spare flip-flops with SE on the tree")
+
+        # SPARE FLIP-FLOPS
+        # An unused spare flop shifts on clk. One in use is timed against the clock of its CLK net.
+        load_clock = {load["pin"].rsplit("/", 1)[0]: load["clock"] for load in report["loads"]}
+        off_tree = [name for name in unused if load_clock.get(name) != "clk"]
+        misclocked = [name for name, clock in in_use.items() if clock is None or load_clock.get(name) != clock]
+        print(f"{CHECK}: {corner}: {len(unused) - len(off_tree)} of {len(unused)} unused spare flip-flops with SE on "
+              "the tree, timed on clk; "
+              + spare_use.in_use_summary(in_use, misclocked,
+                                         "with SE on the tree, timed on the clock of their CLK net"))
         if off_tree:
-            problems.append(f"{len(off_tree)} spare flip-flops without SE on the tree at {corner}, first {off_tree[0]}")
+            problems.append(f"{len(off_tree)} unused spare flip-flops without SE on the tree or not timed on clk at "
+                            f"{corner}, first {off_tree[0]}")
+        if misclocked:
+            first = misclocked[0]
+            problems.append(f"{len(misclocked)} spare flip-flops in use without SE on the tree or not timed on the "
+                            f"clock of their CLK net at {corner}, first {first} (net from {in_use[first]}, "
+                            f"timed on {load_clock.get(first)})")
 
         # TREE
         loads = report["loads"]

@@ -15,6 +15,7 @@ import cell_models  # noqa: E402
 import layout  # noqa: E402
 import liberty  # noqa: E402
 import netlist as netlist_reader  # noqa: E402
+import spare_use  # noqa: E402
 
 CHECKS = os.path.dirname(os.path.abspath(__file__))
 CHAINS = 9
@@ -331,12 +332,23 @@ def main():
                 problems.append(f"chain {chain}: shift gives length {shifted}, {mismatches} of {compared} bits wrong")
 
     # SPARE FLIP-FLOPS
-    spares = layout.spare_flops(design.instances)
-    on_chains = {name for chain in range(CHAINS) for name in traced[chain]["flops"]}
-    unchained = [name for name in spares if name not in on_chains]
-    print(f"scan_shift: {len(spares) - len(unchained)} of {len(spares)} spare flip-flops shifted through the chains")
+    # An unused spare flop shifts in a clk chain. One in use is a register of the clock of its CLK
+    # net and shifts in a chain of that clock.
+    connections = spare_use.Connections.from_netlist(design, layout.platform_directions(args.platform))
+    unused, in_use = spare_use.flop_roles(connections)
+    chain_clock = {name: "ring_clk" if chain == CHAINS - 1 else "clk"
+                   for chain in range(CHAINS) for name in traced[chain]["flops"]}
+    unchained = [name for name in unused if chain_clock.get(name) != "clk"]
+    misplaced = [name for name, clock in in_use.items() if clock is None or chain_clock.get(name) != clock]
+    print(f"scan_shift: {len(unused) - len(unchained)} of {len(unused)} unused spare flip-flops shifted through the "
+          "clk chains; " + spare_use.in_use_summary(in_use, misplaced,
+                                                    "shifted through a chain of the clock of their CLK net"))
     if unchained:
-        problems.append(f"{len(unchained)} spare flip-flops on no chain, first {unchained[0]}")
+        problems.append(f"{len(unchained)} unused spare flip-flops on no clk chain, first {unchained[0]}")
+    if misplaced:
+        first = misplaced[0]
+        problems.append(f"{len(misplaced)} spare flip-flops in use on no chain of their clock, first {first} "
+                        f"(net from {in_use[first]}, chain of {chain_clock.get(first, 'no clock')})")
 
     for problem in problems:
         print(f"scan_shift: {problem}")

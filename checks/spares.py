@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare cells of every master within reach of every register, and their share of the placed cells."""
+"""Unused spare cells of every master within reach of every register, and the spares' share of the placed cells."""
 
 import argparse
 import os
@@ -10,10 +10,10 @@ from collections import Counter
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout  # noqa: E402
+import spare_use  # noqa: E402
 
 # Flip-flops and latches of the kit, which leaves out the clock gates (ICG)
 REGISTER = re.compile(r"(SDF|DFF|ASYNC_DFF|DHL|DLL)")
-SPARE = re.compile(r"spare_([a-z]+\d*)_(\d+)_([a-z]+\d*)_(\d+)$")
 
 
 def fail(message):
@@ -30,11 +30,13 @@ def main():
     parser.add_argument("--max-share", type=float, required=True, help="percent of the placed cells")
     args = parser.parse_args()
 
-    design = layout.Def(args.design)
+    design, connections = spare_use.read_layout(args.design, args.platform)
     sizes = layout.platform_sizes(args.platform)
     scale = float(design.units)
+    used = spare_use.used_spares(connections)
 
     # CELLS
+    # A spare flop in use is a register like any other.
     registers = []
     spares = []
     placed = 0
@@ -47,7 +49,8 @@ def main():
             continue
         placed += 1
         spare = name.startswith("spare_")
-        if not spare and not REGISTER.match(master):
+        register = REGISTER.match(master) and (not spare or name in used)
+        if not spare and not register:
             continue
         if master not in sizes:
             missing_sizes.add(master)
@@ -57,7 +60,10 @@ def main():
             continue
         width, height = sizes[master]
         centre = (location[0] / scale + width / 2.0, location[1] / scale + height / 2.0)
-        (spares if spare else registers).append((name, master, centre))
+        if spare:
+            spares.append((name, master, centre))
+        if register:
+            registers.append((name, master, centre))
     if missing_sizes:
         fail(f"{args.design}: no LEF size for {', '.join(sorted(missing_sizes)[:5])}")
     if not registers:
@@ -68,25 +74,30 @@ def main():
     # NAMES
     by_region = Counter()
     clusters = {}
+    used_in_cluster = {}
     unnamed = []
     for name, _, _ in spares:
-        match = SPARE.match(name)
+        match = spare_use.SPARE.match(name)
         if not match:
             unnamed.append(name)
             continue
         region, number = match.group(1), match.group(2)
         by_region[region] += 1
         clusters.setdefault(region, set()).add(number)
+        if name in used:
+            used_in_cluster.setdefault(f"{region}_{number}", []).append(f"{match.group(3)}_{match.group(4)}")
     if unnamed:
         problems.append(f"{len(unnamed)} spare cells not named spare_<region>_<NN>_<kind>_<n>, first {unnamed[0]}")
 
     # DISTANCES
+    # Only an unused spare can take the next change.
     worst = (0.0, None, None)
     beyond = set()
     for master in args.masters:
-        places = [centre for _, spare_master, centre in spares if spare_master == master]
+        of_master = [name for name, spare_master, _ in spares if spare_master == master]
+        places = [centre for name, spare_master, centre in spares if spare_master == master and name not in used]
         if not places:
-            problems.append(f"no spare {master}")
+            problems.append(f"no unused spare {master} ({len(of_master)} spares, all used)")
             continue
         farthest = (0.0, None)
         far = 0
@@ -97,12 +108,12 @@ def main():
             if distance > args.radius:
                 far += 1
                 beyond.add(name)
-        print(f"spares: {master}: {len(places)} spares, farthest register {farthest[0]:.2f} um ({farthest[1]}), "
-              f"{far} beyond {args.radius:g} um")
+        print(f"spares: {master}: {len(of_master)} spares, {len(of_master) - len(places)} used, farthest register "
+              f"from an unused one {farthest[0]:.2f} um ({farthest[1]}), {far} beyond {args.radius:g} um")
         if farthest[0] > worst[0]:
             worst = (farthest[0], master, farthest[1])
     if beyond:
-        problems.append(f"{len(beyond)} registers beyond {args.radius:g} um of a spare of some master, "
+        problems.append(f"{len(beyond)} registers beyond {args.radius:g} um of an unused spare of some master, "
                         f"first {sorted(beyond)[0]}")
 
     # SHARE
@@ -114,12 +125,23 @@ def main():
     print("spares: by master: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
     print("spares: by region: " + ", ".join(f"{region} {count} ({len(clusters[region])} clusters)"
                                             for region, count in sorted(by_region.items())))
+
+    # USED SPARES
+    used_by_master = Counter(master for name, master, _ in spares if name in used)
+    print("spares: used by master: "
+          + (", ".join(f"{master} {count}" for master, count in sorted(used_by_master.items())) or "none"))
+    print("spares: used by cluster: " + ("; ".join(f"{cluster} {' '.join(sorted(cells))}"
+                                                   for cluster, cells in sorted(used_in_cluster.items())) or "none"))
+    for name in sorted(used):
+        print(f"spares: used {name}: {used[name]}")
+
     for problem in problems:
         print(f"spares: {problem}")
-    figures = (f"{len(registers)} registers, largest distance to the nearest spare of a master {worst[0]:.2f} um "
-               f"({worst[1]} from {worst[2]}), "
+    used_flops = sum(1 for name, _, _ in registers if name in used)
+    figures = (f"{len(registers)} registers ({used_flops} of them spare flip-flops in use), largest distance to the "
+               f"nearest unused spare of a master {worst[0]:.2f} um ({worst[1]} from {worst[2]}), "
                f"{len(beyond)} registers beyond {args.radius:g} um; {len(spares)} spare cells of {placed} placed cells, "
-               f"share {share:.2f}% (limit {args.max_share:g}%) in {args.design}")
+               f"share {share:.2f}% (limit {args.max_share:g}%), {len(used)} of them used, in {args.design}")
     if problems:
         fail(figures)
     print(f"spares: PASS {figures}")

@@ -10,6 +10,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, CHECKS)
 import layout  # noqa: E402
 import netlist as netlist_reader  # noqa: E402
+import spare_use  # noqa: E402
 
 NAME = "views"
 
@@ -208,16 +209,26 @@ def main():
     write_wrapper(netlist, wrapper)
 
     # SPARE FLIP-FLOPS
+    # The list must give an unused spare flop on clk, and one in use on the clock of its CLK net.
     chains = os.path.join(args.views, "scan_chains.csv")
     if not os.path.isfile(chains):
         fail(f"missing {chains}")
-    spares = layout.spare_flops(netlist_reader.Netlist(netlist, "lupus_eft").instances)
+    connections = spare_use.Connections.from_netlist(netlist_reader.Netlist(netlist, "lupus_eft"),
+                                                     layout.platform_directions(args.platform))
+    unused, in_use = spare_use.flop_roles(connections)
     with open(chains, newline="") as handle:
-        listed = {layout.bare(row["instance"]) for row in csv.DictReader(handle)}
-    unlisted = [name for name in spares if name not in listed]
-    print(f"{NAME}: {len(spares) - len(unlisted)} of {len(spares)} spare flip-flops in the scan chain list")
+        listed = {layout.bare(row["instance"]): row["clock"] for row in csv.DictReader(handle)}
+    unlisted = [name for name in unused if listed.get(name) != "clk"]
+    misplaced = [name for name, clock in in_use.items() if clock is None or listed.get(name) != clock]
+    print(f"{NAME}: {len(unused) - len(unlisted)} of {len(unused)} unused spare flip-flops in the scan chain list on "
+          "clk; " + spare_use.in_use_summary(in_use, misplaced, "listed on the clock of their CLK net"))
     if unlisted:
-        fail(f"{len(unlisted)} spare flip-flops of {netlist} not in {chains}, first {unlisted[0]}")
+        fail(f"{len(unlisted)} unused spare flip-flops of {netlist} not on a clk chain of {chains}, "
+             f"first {unlisted[0]}")
+    if misplaced:
+        first = misplaced[0]
+        fail(f"{len(misplaced)} spare flip-flops in use of {netlist} not listed on the clock of their CLK net in "
+             f"{chains}, first {first} (net from {in_use[first]}, listed on {listed.get(first)})")
 
     failed = []
     summary = []

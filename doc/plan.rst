@@ -493,9 +493,13 @@ balance, and only its D is tied. A later change then rewires D and QN and keeps 
 scan. The flops carry no ``dont_touch``, because a ``dont_touch`` sink stops the tree
 builder, and a flop with its clock tied would be an unclocked register.
 
-The own spare check measures the distance from every register to the nearest spare of
-each master on the routed layout, and the spares' share of the placed cells. The scan
-shift, scan_en, clock tree and views checks count the spare flops by name.
+The own spare check measures the distance from every register to the nearest unused spare
+of each master on the routed layout, and the spares' share of the placed cells. A spare
+keeps its name when a change uses it, so the checks tell a used spare by its connections:
+an input off the cluster's tie net or an output that drives a load. For a flop these are
+D off the tie net, or QN driving more than its chain. The scan shift, scan_en, clock tree
+and views checks count a used spare flop as a register of the clock that its CLK net comes
+from, and the unused ones as spares on ``clk``.
 
 Timing
 ------

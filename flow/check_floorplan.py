@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 0.5
 MIN_HALO_UM = 1.0
 SLICE_TOLERANCE_UM = 1.0
 CHAIN_COUNT = 9
+CHAIN_STAGES = ["6_place", "7_cts"]   # the stages that write scan_chains.csv
 SYNC_PATTERN = re.compile(r"(^|[./])\w*sync[./]")
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram7_256x256.lef", "fakeram7_64x256.lef"]
@@ -103,10 +104,11 @@ def read_def(path):
                       "xy": [(int(x), int(y)) for x, y in place]}
     design["pins"] = pins
 
+    # A routed net's wires follow its pins after the first '+'.
     nets = {}
     for s in statements(text, "NETS"):
         name = s.split()[1]
-        nets[clean(name)] = [(clean(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", s)]
+        nets[clean(name)] = [(clean(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", s.split(" + ", 1)[0])]
     design["nets"] = nets
 
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.M | re.S)
@@ -250,78 +252,150 @@ def clock_root(placed, masters, net, drivers):
     return None
 
 
-def behind_buffers(placed, net, drivers):
-    """The net that drives this one through buffers and inverters, with the inversion count."""
-    inversions = 0
-    for _ in range(64):
-        driver = drivers.get(net)
-        master = placed["components"][driver]["master"] if driver else ""
-        if not master.startswith(("BUF", "INV")):
-            break
-        inversions += master.startswith("INV")
-        net = placed["pin_net"].get((driver, "A"))
-    return net, inversions % 2
-
-
-def check_scan(placed, masters, chains_path):
-    if not chains_path.is_file():
-        raise CheckError("cannot read %s" % chains_path)
-    chains = {}
-    with chains_path.open() as stream:
-        for row in csv.DictReader(stream):
-            chains.setdefault(int(row["chain"]), []).append((int(row["position"]), row["clock"], row["instance"]))
-    problems = []
-    if sorted(chains) != list(range(CHAIN_COUNT)):
-        return False, ["chains %s, wanted 0 to %d" % (sorted(chains), CHAIN_COUNT - 1)]
-
+def connect(design, masters):
+    """Net of every instance pin, and the instance that drives every net."""
     pin_net = {}
     drivers = {}
-    for net, terms in placed["nets"].items():
+    for net, terms in design["nets"].items():
         for component, pin in terms:
             if component == "PIN":
                 continue
             pin_net[(component, pin)] = net
-            direction = masters[placed["components"][component]["master"]]["pins"].get(pin)
-            if direction == "OUTPUT":
+            if masters[design["components"][component]["master"]]["pins"].get(pin) == "OUTPUT":
                 drivers[net] = component
-    placed["pin_net"] = pin_net
+    design["pin_net"] = pin_net
+    design["drivers"] = drivers
 
+
+def scan_successors(design, net):
+    """SI pins and scan_out ports that a net reaches through buffers and inverters, with the inversion."""
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        current, inverted = pending.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for component, pin in design["nets"].get(current, []):
+            if component == "PIN":
+                if pin.startswith("scan_out["):
+                    found.append(("PIN", pin, inverted))
+                continue
+            master = design["components"][component]["master"]
+            if pin == "SI" and master.startswith("SDFH"):
+                found.append((component, pin, inverted))
+            elif pin == "A" and master.startswith(("BUF", "INV")):
+                pending.append((design["pin_net"].get((component, "Y")), inverted ^ master.startswith("INV")))
+    return found
+
+
+# SCAN CHAINS
+# Each chain is traced in the layout itself, from scan_in through the SI pins to scan_out.
+def trace_chains(design, masters):
+    connect(design, masters)
+    chains = {}
+    for chain in range(CHAIN_COUNT):
+        start = next((n for n, t in design["nets"].items() if ("PIN", "scan_in[%d]" % chain) in t), None)
+        order = []
+        error = None if start else "has no scan_in[%d] net" % chain
+        net = start
+        while error is None:
+            found = scan_successors(design, net)
+            where = order[-1] if order else "scan_in[%d]" % chain
+            if len(found) != 1:
+                error = "is broken after %s, which reaches %s" % (
+                    where, ", ".join("%s/%s" % (c, p) for c, p, _ in found) or "no SI pin")
+                break
+            component, pin, inverted = found[0]
+            if inverted:
+                error = "inverts between %s and %s" % (where, pin if component == "PIN" else component)
+            elif component == "PIN":
+                if pin != "scan_out[%d]" % chain:
+                    error = "ends at %s" % pin
+                break
+            elif component in order:
+                error = "loops back to %s" % component
+            else:
+                order.append(component)
+                net = design["pin_net"].get((component, "QN"))
+        chains[chain] = (order, error)
+    return chains
+
+
+def read_chain_list(path):
+    if not path.is_file():
+        raise CheckError("cannot read %s" % path)
+    chains = {}
+    with path.open() as stream:
+        for row in csv.DictReader(stream):
+            chains.setdefault(int(row["chain"]), []).append((int(row["position"]), row["clock"], clean(row["instance"])))
+    return {chain: sorted(rows) for chain, rows in chains.items()}
+
+
+def check_scan(placed, masters, chains_path, stage_defs):
+    problems = []
+    traced = trace_chains(placed, masters)
+    drivers = placed["drivers"]
     scan_flops = {n for n, c in placed["components"].items() if c["master"].startswith("SDFH")}
     seen = set()
-    for chain, members in sorted(chains.items()):
-        members.sort()
-        clock = "ring_clk" if chain == 8 else "clk"
-        names = [m[2] for m in members]
-        if {m[1] for m in members} != {clock}:
-            problems.append("chain %d lists clocks %s" % (chain, sorted({m[1] for m in members})))
-        roots = {clock_root(placed, masters, pin_net.get((n, "CLK")), drivers) for n in names}
-        if roots != {clock}:
+    for chain, (names, error) in sorted(traced.items()):
+        clock = "ring_clk" if chain == CHAIN_COUNT - 1 else "clk"
+        if error:
+            problems.append("chain %d %s" % (chain, error))
+        roots = {clock_root(placed, masters, placed["pin_net"].get((n, "CLK")), drivers) for n in names}
+        if names and roots != {clock}:
             problems.append("chain %d mixes clocks %s" % (chain, sorted(str(r) for r in roots)))
-        previous = next((n for n, t in placed["nets"].items() if ("PIN", "scan_in[%d]" % chain) in t), None)
-        for name in names:
-            if name not in scan_flops:
-                problems.append("chain %d holds %s, which is no scan flop" % (chain, name))
-                break
-            if SYNC_PATTERN.search(name):
-                problems.append("chain %d holds the synchronizer stage %s" % (chain, name))
-            if behind_buffers(placed, pin_net.get((name, "SI")), drivers) != (previous, 0):
-                problems.append("chain %d is broken at %s" % (chain, name))
-                break
-            previous = pin_net.get((name, "QN"))
-        out_net = next((n for n, t in placed["nets"].items() if ("PIN", "scan_out[%d]" % chain) in t), None)
-        if behind_buffers(placed, out_net, drivers) != (previous, 0):
-            problems.append("chain %d does not reach scan_out[%d]" % (chain, chain))
-        for component, pin in placed["nets"].get(previous, []):
+        problems.extend("chain %d holds the synchronizer stage %s" % (chain, n) for n in names if SYNC_PATTERN.search(n))
+        last_net = placed["pin_net"].get((names[-1], "QN")) if names else None
+        for component, pin in placed["nets"].get(last_net, []):
             master = placed["components"].get(component, {}).get("master", "")
             if component != "PIN" and pin == "D" and not master.startswith("SDFH") and "DFF" in master:
                 problems.append("chain %d ends on a flop that feeds the synchronizer %s" % (chain, component))
         seen.update(names)
     if scan_flops - seen:
         problems.append("%d scan flops on no chain, such as %s" % (len(scan_flops - seen), sorted(scan_flops - seen)[0]))
-    lengths = [len(chains[c]) for c in range(8)]
-    if max(lengths) - min(lengths) > max(2, 0.01 * sum(lengths) / 8):
+    lengths = [len(traced[c][0]) for c in range(CHAIN_COUNT - 1)]
+    if max(lengths) - min(lengths) > max(2, 0.01 * sum(lengths) / len(lengths)):
         problems.append("clk chains are unbalanced: %s" % lengths)
-    return not problems, problems or ["nine chains, clocks not mixed, lengths %s and %d" % (lengths, len(chains[8]))]
+
+    # CHAIN LIST
+    # The tree stage writes the list again in its own order, so a list that differs from this
+    # layout is held to the later stages' layouts before it counts as wrong.
+    listed = read_chain_list(chains_path)
+    if sorted(listed) != list(range(CHAIN_COUNT)):
+        problems.append("%s lists chains %s, wanted 0 to %d" % (chains_path, sorted(listed), CHAIN_COUNT - 1))
+    for chain, rows in sorted(listed.items()):
+        clock = "ring_clk" if chain == CHAIN_COUNT - 1 else "clk"
+        if {row[1] for row in rows} != {clock}:
+            problems.append("chain %d lists clocks %s" % (chain, sorted({row[1] for row in rows})))
+    orders = {chain: [row[2] for row in rows] for chain, rows in listed.items()}
+    difference = list_difference(orders, traced)
+    note = "the chain list agrees"
+    if difference is not None:
+        others = [path for path in stage_defs if path.is_file() and path.resolve() != placed["path"].resolve()]
+        owner = next((path for path in others
+                      if list_difference(orders, trace_chains(read_def(path), masters)) is None), None)
+        if owner is None:
+            problems.append("%s differs from this layout (%s) and is the order of none of %s" % (
+                chains_path, difference, ", ".join(path.name for path in others) or "the other stages' layouts"))
+        note = "%s is the order of %s, not compared" % (chains_path.name, owner.name if owner else "no layout")
+    if problems:
+        return False, problems
+    return True, ["nine chains traced, clocks not mixed, lengths %s and %d; %s" % (
+        lengths, len(traced[CHAIN_COUNT - 1][0]), note)]
+
+
+def list_difference(orders, traced):
+    for chain in range(CHAIN_COUNT):
+        names = traced[chain][0]
+        wanted = orders.get(chain, [])
+        if names != wanted:
+            for position, (found, listed) in enumerate(zip(names, wanted)):
+                if found != listed:
+                    return "chain %d position %d: layout has %s, list has %s" % (chain, position, found, listed)
+            return "chain %d: layout has %d flops, list has %d" % (chain, len(names), len(wanted))
+    return None
 
 
 def check_slices(placed, slices_path):
@@ -385,6 +459,7 @@ def main():
     parser.add_argument("--flow-dir", default=Path(__file__).resolve().parent, type=Path)
     parser.add_argument("--placed", type=Path, help="placed DEF, default PNR_DIR/6_place.def")
     parser.add_argument("--floorplan", type=Path, help="DEF after scan replacement, default PNR_DIR/2_scan_swap.def")
+    parser.add_argument("--chains", type=Path, help="scan chain list, default PNR_DIR/scan_chains.csv")
     args = parser.parse_args()
 
     try:
@@ -404,7 +479,8 @@ def main():
             ("utilization", check_utilization(floorplan, masters)),
             ("macros", check_macros(placed, masters)),
             ("pins", check_pins(placed, masters)),
-            ("scan", check_scan(placed, masters, args.pnr_dir / "scan_chains.csv")),
+            ("scan", check_scan(placed, masters, args.chains or args.pnr_dir / "scan_chains.csv",
+                                [args.pnr_dir / (stage + ".def") for stage in CHAIN_STAGES])),
             ("slices", check_slices(placed, args.pnr_dir / "slices.csv")),
             ("layers", check_layers(placed, args.flow_dir)),
         ]
