@@ -19,7 +19,7 @@ FLOORPLAN_CHECK ?=
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/lupus_eft-eco.toml
-ECO_PATCHES := eco/rtl.patch eco/constraints.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/constraints.patch
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 .PHONY: all synth place eq early check-floorplan bench model signoff test checks checks-bad FORCE

@@ -327,7 +327,8 @@ track in ``T + 1`` when an entry is free. An entry is free when it is not valid 
 owes no drop report. The lowest free index is taken. The new track has position
 ``(16 xl, 16 yl)``, count 0, scores 0, last tick ``e``, is younger than every valid
 track, and is not armed. A corner with no track within 16 and no free entry is
-counted in ``STAT_REFUSED``.
+counted in ``STAT_REFUSED``. While ``CONTROL.SPAWN_OFF`` is set, no corner spawns (see
+Configuration ring).
 
 The phase-0 cycle ``P = T + 5`` becomes a patch slot: no event is accepted in it.
 The patch reads the surface after every event accepted up to ``T``, and the template
@@ -458,9 +459,9 @@ and ignore writes.
      - inactivity limit, in ticks
    * - 0x06
      - ``CONTROL``
-     - 0
+     - 1:0
      - 1
-     - enable
+     - bit 0: enable, bit 1: ``SPAWN_OFF``
    * - 0x10
      - ``STAT_OUTSIDE``
      - 15:0
@@ -496,6 +497,28 @@ Only the core reset clears the core's flag. The flag reaches the ring by the sam
 as the other status registers, within the same 20 ``ring_clk`` cycles. A ring reset
 returns the ring's copy to 0, and the next copy shows the core's flag again. Bits 15 to
 2 read 0, and so does bit 1 in release 1.1.
+
+From release 1.4 on, ``CONTROL`` bit 1 is ``SPAWN_OFF``, which stops new tracks while the
+camera turns fast. While the core's copy of the bit is 1, an in-region enabled corner
+whose check finds no valid track within 16 spawns nothing. It makes no spawn write,
+template, patch slot or spawn report and is not counted in ``STAT_REFUSED``. Its report
+entry is released in ``T + 4``, as for any event that neither spawns nor completes 32.
+Scores, moves, separation and inactivity drops, warps and ``HELD`` are unchanged. The core
+holds the bit in its copy like registers 0x00 to 0x05, so a ring reset alone leaves the
+core's value in force until the next ring write, and a core reset loads the ring's value.
+Bits 15 to 2 read 0, and so does bit 1 in releases 1.0 to 1.3.
+
+A ring write to any of 0x00 to 0x06 loads the whole copy, so each of them can change the
+bit. Let ``w`` be the ``clk`` cycle in which ``ring_clk`` samples the write's last byte.
+The copy holds the old value up to cycle ``w`` and the new one from cycle ``w + 100`` on.
+The spawn decision of the event accepted in cycle ``a`` reads the copy in the event's
+spawn cycle ``T + 1 = a + 21``, so an event accepted before ``w - 20`` sees the old value.
+Events accepted from cycle ``w - 20`` to cycle ``w + 100`` may see either value, and every
+event accepted after ``w + 100`` sees the new one. The window is that of the other
+registers, extended back by the 20 cycles from acceptance to check. With the nominal
+clocks the load takes 43 cycles (four ``ring_clk`` cycles and three ``clk`` cycles after
+the byte is sampled), or 63 when it waits for the load of the frame just before, which
+leaves room for synchronizers that resolve late.
 
 Resets
 ------

@@ -54,3 +54,17 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# FAULTS
+# CONTROL.SPAWN_OFF: each broken copy must fail the bench.
+[[fault]]
+patch = "tests/faults/spawn_off_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spawn_off_not_loaded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spawn_off_ring_reset.patch"
+fails = "bench"
