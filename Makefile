@@ -159,7 +159,9 @@ ECO_DRC_RUNS ?= $(wildcard $(BUILD)/signoff-eco/drc $(BUILD)/drc-seed-*/drc)
 .PHONY: eco-masks eco-drc-windows
 eco-masks: $(FINAL_DEF) $(ECO_PNR_DIR)/final.def
 	python3 flow/mask_changes.py $(FINAL_DEF) $(ECO_PNR_DIR)/final.def --windows-out $(ECO_PNR_DIR)/changed_windows.txt \
-	  --nets-out $(ECO_PNR_DIR)/changed_nets.txt | tee $(ECO_PNR_DIR)/mask_changes.txt
+	  --nets-out $(ECO_PNR_DIR)/changed_nets.txt --png $(ECO_PNR_DIR)/mask_changes.png \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --mark $(ECO_PNR_DIR)/change_cells.txt | tee $(ECO_PNR_DIR)/mask_changes.txt
 
 eco-drc-windows: eco-masks
 	@if [ -z "$(ECO_DRC_RUNS)" ]; then echo "eco-drc-windows: no drc folder of lupus_eft-eco"; exit 1; fi

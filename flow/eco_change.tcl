@@ -206,7 +206,8 @@ proc write_chain {chain clock names} {
   set kept [lsearch -all -inline -not -index 0 -exact $::chain_rows $chain]
   set position 0
   foreach name $names {
-    lappend kept [list $chain [incr position] $clock $name]
+    lappend kept [list $chain $position $clock $name]
+    incr position
   }
   set ::chain_rows $kept
 }

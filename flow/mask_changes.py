@@ -3,9 +3,12 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
+
+from congestion_map import read_die_and_macros, write_png
 
 # Via masters of the kit's stack, by the metal layers that they join
 VIA_LAYER = {f"{low}{low + 1}": f"V{low}" for low in range(1, 9)}
@@ -95,6 +98,67 @@ def shape_box(shape, half_width):
     return (min(xs) - half_width, min(ys) - half_width, max(xs) + half_width, max(ys) + half_width)
 
 
+# PICTURE
+# Added wires in the colour of their layer over the dim outline of the macros,
+# removed wires in grey, each touched window framed, marked cells in yellow.
+LAYER_COLOURS = {"M2": (80, 140, 255), "M3": (60, 200, 120), "M4": (240, 90, 90), "M5": (230, 160, 40),
+                 "M6": (200, 90, 230), "M7": (60, 220, 230)}
+SCALE = 8
+
+
+def draw(args, drawn, windows, grid):
+    x0, y0, step_x, step_y = grid
+    die, macros = read_die_and_macros(args.changed, args.lef)
+
+    # The picture shows the touched windows and one window round them, within the die.
+    columns = [column for column, _ in windows]
+    rows = [row for _, row in windows]
+    view_left = max(0.0, (x0 + (min(columns) - 1) * step_x) / args.units)
+    view_bottom = max(0.0, (y0 + (min(rows) - 1) * step_y) / args.units)
+    view_right = min(die[0], (x0 + (max(columns) + 2) * step_x) / args.units)
+    view_top = min(die[1], (y0 + (max(rows) + 2) * step_y) / args.units)
+    width = int((view_right - view_left) * SCALE) + 1
+    height = int((view_top - view_bottom) * SCALE) + 1
+    pixels = [[(15, 15, 30)] * width for _ in range(height)]
+
+    def fill(box_um, colour):
+        left, bottom, right, top = box_um
+        left, right = left - view_left, right - view_left
+        bottom, top = bottom - view_bottom, top - view_bottom
+        for row in range(max(0, int(bottom * SCALE)), min(height, int(top * SCALE) + 1)):
+            line = pixels[height - 1 - row]
+            for column in range(max(0, int(left * SCALE)), min(width, int(right * SCALE) + 1)):
+                line[column] = colour
+
+    for _, left, bottom, right, top in macros:
+        fill((left, bottom, right, top), (60, 60, 60))
+    for (column, row) in windows:
+        left = (x0 + column * step_x) / args.units
+        bottom = (y0 + row * step_y) / args.units
+        right = left + step_x / args.units
+        top = bottom + step_y / args.units
+        for edge in ((left, bottom, right, bottom), (left, top, right, top), (left, bottom, left, top),
+                     (right, bottom, right, top)):
+            fill(edge, (120, 120, 160))
+    for added in (False, True):
+        for shape, is_added in drawn:
+            if is_added != added or shape[0].startswith("V"):
+                continue
+            box = [value / args.units for value in shape_box(shape, 20)]
+            fill(box, LAYER_COLOURS.get(shape[0], (255, 255, 255)) if added else (130, 130, 130))
+    if args.mark:
+        names = set(open(args.mark).read().split())
+        with open(args.changed) as stream:
+            for line in stream:
+                match = re.match(r"\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
+                if match and match.group(1) in names:
+                    x, y = int(match.group(2)) / args.units, int(match.group(3)) / args.units
+                    fill((x - 0.6, y - 0.6, x + 1.2, y + 1.2), (255, 230, 0))
+                if line.startswith("END COMPONENTS"):
+                    break
+    write_png(args.png, pixels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("base", help="routed DEF before the change")
@@ -104,6 +168,9 @@ def main():
     parser.add_argument("--units", type=int, default=1000, help="database units per um")
     parser.add_argument("--windows-out", help="file for the windows that changed shapes touch, one 'column row' a line")
     parser.add_argument("--nets-out", help="file for the nets whose wiring changed")
+    parser.add_argument("--png", help="picture of the die with the changed wires and the windows that they touch")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, for the picture")
+    parser.add_argument("--mark", help="file of cell names to mark in the picture, one a line")
     args = parser.parse_args()
 
     layers_added = defaultdict(int)
@@ -119,6 +186,7 @@ def main():
     rows = math.ceil((y1 - y0) / (args.window * args.units))
     step_x = (x1 - x0) / columns
     step_y = (y1 - y0) / rows
+    drawn = []
     for section in ("NETS", "SPECIALNETS"):
         base = read_nets(args.base, section)
         changed = read_nets(args.changed, section)
@@ -131,6 +199,7 @@ def main():
             for shapes, counter in ((after - before, layers_added), (before - after, layers_removed)):
                 for shape in shapes:
                     counter[shape[0]] += 1
+                    drawn.append((shape, counter is layers_added))
                     left, bottom, right, top = shape_box(shape, 20)
                     left, right, bottom, top = left - x0, right - x0, bottom - y0, top - y0
                     for column in range(max(0, int(left // step_x)), min(columns - 1, int(right // step_x)) + 1):
@@ -149,6 +218,8 @@ def main():
         with open(args.windows_out, "w") as stream:
             for (column, row), names in sorted(windows.items()):
                 stream.write(f"{column} {row} {' '.join(sorted(names))}\n")
+    if args.png:
+        draw(args, drawn, windows, (x0, y0, step_x, step_y))
     if args.nets_out:
         with open(args.nets_out, "w") as stream:
             stream.write("\n".join(sorted(changed_nets)) + "\n")
