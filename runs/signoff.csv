@@ -14,16 +14,16 @@ lupus_eft,synth_cells,84088
 lupus_eft,timed_endpoints,66904
 lupus_eft,wire_length_um,1.17709e+06
 lupus_eft-eco,bench_rate_mevps,200.09
-lupus_eft-eco,cell_area_um2,13747.8
+lupus_eft-eco,cell_area_um2,14067.2
 lupus_eft-eco,core_area_um2,68864.3
 lupus_eft-eco,die_area_um2,71738.3
-lupus_eft-eco,excepted_endpoints,480
+lupus_eft-eco,excepted_endpoints,484
 lupus_eft-eco,exceptions,12
-lupus_eft-eco,hold_slack_ns,0.00525
+lupus_eft-eco,hold_slack_ns,0.005572
 lupus_eft-eco,max_delays_ns,1
 lupus_eft-eco,period_ns,1
-lupus_eft-eco,power_mw,96.7726
-lupus_eft-eco,setup_slack_ns,0.080189
-lupus_eft-eco,synth_cells,84088
-lupus_eft-eco,timed_endpoints,66712
-lupus_eft-eco,wire_length_um,1.16842e+06
+lupus_eft-eco,power_mw,97.3776
+lupus_eft-eco,setup_slack_ns,0.081702
+lupus_eft-eco,synth_cells,80583
+lupus_eft-eco,timed_endpoints,66910
+lupus_eft-eco,wire_length_um,1.17799e+06
