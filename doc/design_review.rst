@@ -356,3 +356,64 @@ reviewed once before work started.
      - The record run comes first, from a clean checkout, and ``runs/signoff.csv`` is
        committed alone. The release run then runs at that commit.
      - Runs signoff-record-13 and signoff-release-13 (README)
+
+Review of the plan of release 1.4
+---------------------------------
+
+The plan of release 1.4 (``CONTROL.SPAWN_OFF`` as a change in metal alone on the layout of
+release 1.3) was reviewed once before work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 34 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - G1
+     - A change file in the manner of 1.2 gives each new register its synthesis name. A
+       spare so renamed counts as one cell removed and one added, which breaks the goals
+       of 0. If the spares keep their names, the held-data exceptions and the qualified
+       crossing of the load words do not reach them: the load copy of the new bit is timed
+       as a synchronous ``ring_clk`` to ``clk`` path and misses hold at FF, and the
+       crossings check finds an unlisted crossing.
+     - high
+     - Every spare keeps its name. ``eco/constraints.patch`` adds the core copy's spare
+       (``spare_hub_07_sdfh_0``) to the held-data exceptions with the same reason, and
+       ``lupus_eft-eco`` has its own qualified crossing from the load copy's spare
+       (``spare_hub_04_sdfh_0``). Main's constraints stay as they are.
+     - The goals (cells added, removed, moved and resized 0), frozen, crossings, sdc,
+       exceptions and slack checks of ``lupus_eft-eco``. The first timing run without the
+       crossing entry failed crossings with exactly that unlisted crossing
+       (``runs/spawn-off.rst``).
+   * - G2
+     - The spare check and the power groups found spares by name, so used spares still
+       counted, and six masters stand once in a cluster: using the ``BUFx4`` of the
+       north-band cluster at (74.0, 120.0) leaves its own register about 46 um from the next.
+     - medium
+     - A spare counts as used once an input has left its tie net or its output drives a
+       load (``checks/spare_use.py``). The 17 spares were chosen against the cluster table
+       so that every register stays within 40 um of an unused spare of each master.
+     - The spare check on the ECO'd database (37.42 um at the worst, 0 beyond 40 um), its
+       bad input ``use-spare`` (fails, 5 registers beyond 40 um), and the change's own
+       power group
+   * - G3
+     - The drc check runs the deck on a fifth of the die's windows, by its seed, so a window
+       that the change touches is checked with a chance of about one in five, while the
+       changed layers are the ones that go to new masks.
+     - medium
+     - drc runs alone with further seeds, and ``make eco-drc-windows`` reads every draw
+       against the 31 windows that the changed wires touch. A window that no draw checked
+       is listed in the README as unchecked.
+     - The drc runs with their seeds in ``runs/spawn-off.rst``
+   * - G4
+     - No digest of 1.3's final database was recorded, so a tool or machine that no longer
+       rebuilds 1.3 exactly would put the metal change on a database that differs from the
+       masks.
+     - medium
+     - ``eco/base_final_def.sha256`` holds the final DEF's SHA-256, and the ECO's first
+       stage runs only when the base build matches it. Clean builds of 797f58f and of main
+       gave the same digest.
+     - The digests in ``runs/spawn-off.rst``; the ECO base step in every build
