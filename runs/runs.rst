@@ -7,10 +7,9 @@ Area is the standard cells, taps included from placement on, plus the 23,900 um2
 Each run has its own record in this folder.
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares against. The
-rows of ``lupus_eft`` come from signoff-record-13 (release 1.3). The rows of
-``lupus_eft-eco`` were written by release 1.2 (signoff-record-eco, written again unchanged
-by signoff-record-12) and stay as a record of that release: its configuration left main
-with release 1.3, so no run reads them now.
+rows of ``lupus_eft`` come from signoff-record-13 (release 1.3), which signoff-record-14
+wrote again unchanged. The rows of ``lupus_eft-eco`` come from signoff-record-14 (release
+1.4, the SPAWN_OFF change); until then they held release 1.2's figures of the HELD change.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +526,85 @@ with release 1.3, so no run reads them now.
      - +81.7 (sign-off)
      - 0
      - +5.4 (sign-off)
+     - not read
+     - 0
+     - 37,967 (sign-off)
+   * - eco-spawn-a
+     - 14b548a (built just before that commit, on 1.3's final database)
+     - SPAWN_OFF in metal alone: change, route and final database (``runs/spawn-off.rst``)
+     - +61.4 (flow)
+     - 0
+     - +2.0 (flow)
+     - not read
+     - 0 (router markers)
+     - 38,172 (flow)
+   * - signoff-eco-a
+     - 14b548a (layout eco-spawn-a)
+     - ``lupus_eft-eco`` on the logic and timing groups: FAIL crossings, the load copy's
+       spare unlisted
+     - +81.7 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - not read
+     - not run
+     - not read
+   * - signoff-eco-b
+     - 14b548a (layout eco-spawn-a)
+     - crossing, frozen and goals added: crossings, frozen, routing, placement, grid and
+       lvs PASS, cells added, removed, moved and resized 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0
+     - 37,967 (sign-off)
+   * - eco-spawn-b
+     - 433829c
+     - the ECO's chain list numbered from 0; final DEF byte-identical to eco-spawn-a
+     - +61.4 (flow)
+     - 0
+     - +2.0 (flow)
+     - not read
+     - 0 (router markers)
+     - 38,172 (flow)
+   * - drc-seed-1 to drc-seed-6
+     - layout of eco-spawn-a and -b
+     - ``--only drc --seed N`` on ``lupus_eft-eco``: PASS each, 152 windows each
+       (drc-seed-6 first stopped on a full disk and ran again)
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0
+     - not read
+   * - checks-eco-b
+     - 433829c (layout eco-spawn-b)
+     - ``make checks-eco``: 10 of 10
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - signoff-record-14
+     - 433829c (layouts of 1.3 and eco-spawn-b, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone: ``lupus_eft`` SIGNOFF PASS
+       (29 passed); ``lupus_eft-eco`` 29 passed, faults failed on a full disk (3 of 3 in
+       signoff-record-14-faults on the same build); own checks 10 of 10 on both; wrote the
+       rows of ``lupus_eft-eco``
+     - +81.7 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - not read
+     - 0
+     - 37,967 (sign-off)
+   * - signoff-release-14
+     - 8220f5a (the same layouts, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone: SIGNOFF PASS for ``lupus_eft`` (30 passed) and ``lupus_eft-eco`` (31 passed,
+       record 16 of 16 each), own checks 10 of 10 on both databases; release 1.4
+     - +81.7 (sign-off)
+     - 0
+     - +5.6 (sign-off)
      - not read
      - 0
      - 37,967 (sign-off)
