@@ -567,7 +567,7 @@ wrote again unchanged. The rows of ``lupus_eft-eco`` come from signoff-record-14
      - not read
      - 0 (router markers)
      - 38,172 (flow)
-   * - drc-seed-1 to drc-seed-6
+   * - drc-seed-1 to drc-seed-7
      - layout of eco-spawn-a and -b
      - ``--only drc --seed N`` on ``lupus_eft-eco``: PASS each, 152 windows each
        (drc-seed-6 first stopped on a full disk and ran again)

@@ -45,7 +45,7 @@ change's logic and keep their names, and 42 nets are routed again.
      - 433829c
      - ``make checks-eco``
      - 10 of 10
-   * - drc-seed-1 to drc-seed-6
+   * - drc-seed-1 to drc-seed-7
      - layout of eco-spawn-a and -b
      - ``signoff run signoff/lupus_eft-eco.toml --only drc --seed N``
      - PASS each, 152 windows each; drc-seed-6 first stopped on the full disk below and
@@ -240,8 +240,8 @@ DRC windows
 -----------
 
 The drc check runs the deck on 152 of the 756 windows, drawn by its seed. The whole runs
-draw the same windows each time (signoff-record-14 and signoff-release-14), and six further
-draws (drc-seed-1 to drc-seed-6) each passed. ``make eco-drc-windows`` reads all of them
+draw the same windows each time (signoff-record-14 and signoff-release-14), and seven further
+draws (drc-seed-1 to drc-seed-7) each passed. ``make eco-drc-windows`` reads all of them
 against the 31 windows of the change: 29 were checked by some draw, and 2 by none,
 at (x, y) in um of their lower left corners: (238.08, 95.66) and (238.08, 105.22). The changed wires there
 belong to the ring register's, the load copy's and the read decode's nets between hub_03
