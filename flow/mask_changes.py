@@ -66,9 +66,7 @@ def parse_wiring(statement, via_layers):
     return shapes
 
 
-def read_nets(path, section_name):
-    text = open(path).read()
-    via_layers = read_vias(text)
+def read_nets(text, path, section_name, via_layers):
     section = re.search(rf"^{section_name} \d+ ;(.*?)^END {section_name}", text, re.S | re.M)
     if not section:
         raise ValueError(f"{path}: no {section_name} section")
@@ -86,6 +84,13 @@ def read_nets(path, section_name):
             shapes.update(parse_wiring(statement.replace("\n", " "), via_layers))
         nets[name] = shapes
     return nets
+
+
+# Each DEF is read once, for its vias, die and both sections of nets.
+def read_wiring(path):
+    text = open(path).read()
+    via_layers = read_vias(text)
+    return text, {section: read_nets(text, path, section, via_layers) for section in ("NETS", "SPECIALNETS")}
 
 
 def shape_box(shape, half_width):
@@ -177,8 +182,10 @@ def main():
     layers_removed = defaultdict(int)
     changed_nets = {}
     windows = defaultdict(set)
+    _, base_wiring = read_wiring(args.base)
+    changed_text, changed_wiring = read_wiring(args.changed)
     die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                    open(args.changed).read(200000), re.M)
+                    changed_text, re.M)
     if not die:
         raise ValueError(f"{args.changed}: no DIEAREA")
     x0, y0, x1, y1 = (int(value) for value in die.groups())
@@ -188,8 +195,8 @@ def main():
     step_y = (y1 - y0) / rows
     drawn = []
     for section in ("NETS", "SPECIALNETS"):
-        base = read_nets(args.base, section)
-        changed = read_nets(args.changed, section)
+        base = base_wiring[section]
+        changed = changed_wiring[section]
         for name in sorted(set(base) | set(changed)):
             before = base.get(name, set())
             after = changed.get(name, set())
