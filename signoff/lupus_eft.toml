@@ -28,3 +28,69 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/held_ring_reset.patch"
 fails = "bench"
+
+# The corner rule's bounds ("Lupus-EFT interface", Corner test): each bound of each circle
+# read one pixel narrower and one wider must fail the bench.
+[[fault]]
+patch = "tests/faults/corner_inner_arc_min_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_arc_min_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_arc_max_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_arc_max_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_complement_min_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_complement_min_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_complement_max_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_inner_complement_max_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_arc_min_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_arc_min_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_arc_max_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_arc_max_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_complement_min_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_complement_min_wide.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_complement_max_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/corner_outer_complement_max_wide.patch"
+fails = "bench"

@@ -1482,6 +1482,7 @@ module lupus_tb;
   // inactivity limit drops every track soon after its spawn, and a core reset
   // clears the surface when the grid is used up.
   int edge_words [0:420*48-1];
+  int bound_words [0:400*48-1];
 
   task automatic test_corners();
     int spot = 0;
@@ -1511,6 +1512,40 @@ module lupus_tb;
         wait_core_ready();
         spot = 0;
       end
+    end
+    quiesce();
+    ring_expect('h11, model.stat_refused);
+    ring_write(5, 5000);
+
+    // CORNER BOUNDS
+    // Each window waits out its spawn cycle, so that the corner decision shows in the
+    // spawn count, and each grid of spots starts from a clean surface.
+    $readmemh("tests/cases/corner_bounds.hex", bound_words);
+    ring_write(5, 1);
+    for (int w = 0; w < 400; w++) begin
+      int header = bound_words[48 * w];
+      int n = (header >> 24) & 63;
+      int cx = 8 + 17 * (w % (7 * 14) % 7);
+      int cy = 8 + 17 * (w % (7 * 14) / 7);
+      int spawns;
+      if (header == 0) break;
+      if (w % (7 * 14) == 0) begin
+        quiesce();
+        core_reset_pulse(3);
+        wait_core_ready();
+      end
+      for (int i = 1; i <= n; i++) begin
+        int word = bound_words[48 * w + i];
+        ev(cx + sext((word >> 24) & 15, 4), cy + sext((word >> 20) & 15, 4), word[16], 2 * (word & 32'h7FFF));
+      end
+      drain_stream();
+      spawns = model.n_spawns;
+      ev(cx, cy, header[30], 2 * (header & 32'h7FFF) + 1);
+      drain_stream();
+      settle(25);
+      if (model.last_corner != header[31] || model.n_spawns - spawns != header[31])
+        fail($sformatf("bound window %0d: model corner %0d and %0d spawns, expected %0d", w, model.last_corner,
+                       model.n_spawns - spawns, header[31]));
     end
     quiesce();
     ring_expect('h11, model.stat_refused);

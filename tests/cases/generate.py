@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the directed inputs of the Lupus-EFT testbench (corner windows, warps)."""
+"""Writes the directed inputs of the Lupus-EFT testbench (corner windows, corner bounds, warps)."""
 
 import argparse
 import random
@@ -307,6 +307,91 @@ def edge_windows(rng):
     return words, [c[3] for c in chosen], sum(1 for v in seen.values() if v >= 2), possible // 2
 
 
+# CORNER BOUNDS
+# Each window sets one circle's newest arc to a length at or next to a bound of the
+# rule and gives the other circle a plain passing arc. The arc's pixels are either
+# one tie group or distinct ticks that grow newer towards both ends, so that no
+# smaller S(p) inside it forms an arc and the whole arc alone decides. Distinct arcs
+# put their oldest pixel, the only one whose S(p) is the arc, on every circle pixel.
+BOUND_LENGTHS = {16: (2, 3, 6, 7, 9, 10, 13, 14), 20: (3, 4, 8, 9, 11, 12, 16, 17)}
+SPLIT_PARTS = {16: ((2, 5), (9, 5)), 20: ((2, 7), (11, 6))}
+RESTS = ("empty", "other", "older", "mixed")
+BOUND_GRID = 98
+
+
+def distinct_order(length):
+    """Offsets in the arc from the newest pixel to the oldest."""
+    return [k // 2 if k % 2 == 0 else length - 1 - k // 2 for k in range(length)]
+
+
+def bound_circle(ring, start, parts, form, rest, pol, at):
+    """parts are the lengths of the newest groups, newest first, laid one after the
+    other from start. The first group is tied or distinct as form says, and each
+    later group is one tie group, older than all before it."""
+    n = len(ring)
+    writes = []
+    position = start
+    age = 2
+    for index, length in enumerate(parts):
+        if index == 0 and form == "distinct":
+            ages = {offset: age + 2 * k for k, offset in enumerate(distinct_order(length))}
+            age += 2 * length
+        else:
+            ages = {k: age for k in range(length)}
+            age += 2
+        for k in range(length):
+            writes.append((*ring[(position + k) % n], pol, at(ages[k])))
+        position += length
+    for k in range(n - sum(parts)):
+        o = ring[(position + k) % n]
+        kind = rest if rest != "mixed" else ("empty", "other")[k % 2]
+        if kind == "other":
+            writes.append((*o, 1 - pol, at(1)))
+        elif kind == "older":
+            writes.append((*o, pol, at(age + 200)))
+    return writes
+
+
+def bound_cases(rng):
+    """(circle, parts, form, start of the arc) for every window."""
+    cases = []
+    for focus in (INNER, OUTER):
+        n = len(focus)
+        for length in BOUND_LENGTHS[n]:
+            oldest = distinct_order(length)[-1]
+            cases += [(focus, (length,), "distinct", (q - oldest) % n) for q in range(n)]
+            cases += [(focus, (length,), "tie", rng.randrange(n)) for _ in range(2)]
+        for parts in SPLIT_PARTS[n]:
+            cases += [(focus, parts, "distinct", rng.randrange(n)) for _ in range(2)]
+    return cases
+
+
+def bound_windows(rng):
+    """Returns the words and, per window, (circle, parts, form, expected)."""
+    words = []
+    chosen = []
+    for number, (focus, parts, form, start) in enumerate(bound_cases(rng)):
+        pol = number % 2
+        tick = rng.randrange(300, MASK + 1)
+
+        def at(age):
+            return (tick - age) & MASK or 1
+
+        writes = bound_circle(focus, start, parts, form, RESTS[number // 2 % len(RESTS)], pol, at)
+        other = OUTER if focus is INNER else INNER
+        writes += bound_circle(other, rng.randrange(len(other)), (len(other) // 4 + 1,), "tie", "empty", pol, at)
+        writes.sort(key=lambda w: (tick - w[3]) & MASK, reverse=True)
+        result = expected_corner(writes, pol, tick)
+        lengths = INNER_PASS if focus is INNER else OUTER_PASS
+        assert result == (sum(parts) in lengths and len(parts) == 1), (parts, form, result)
+        assert len(writes) < WINDOW_WORDS
+        chosen.append(("inner" if focus is INNER else "outer", parts, form, result))
+        words.append((result << 31) | (pol << 30) | (len(writes) << 24) | tick)
+        for dx, dy, p, t in writes:
+            words.append((1 << 31) | ((dx & 15) << 24) | ((dy & 15) << 20) | (p << 16) | t)
+        words += [0] * (WINDOW_WORDS - 1 - len(writes))
+    return words, chosen
+
 # WARPS
 def warp_cases(rng):
     """Words per case: {a01, a00}, {a11, a10}, {ty, tx}, {py, px}, {y', x'}."""
@@ -359,6 +444,9 @@ def main():
     write_hex(Path(args.out) / "edge_windows.hex", words)
     print(f"{len(results)} edge windows, {sum(results)} corners, "
           f"{covered} of {faults} circle faults turned at least twice")
+    words, chosen = bound_windows(random.Random(args.seed + 2))
+    write_hex(Path(args.out) / "corner_bounds.hex", words)
+    print(f"{len(chosen)} bound windows, {sum(c[3] for c in chosen)} corners")
 
 
 if __name__ == "__main__":
