@@ -134,3 +134,33 @@ hold +5.4 ps, 84,088 synthesized cells, 97.38 mW). Both configurations' mutants 
 31 in signoff-record-14's ``lupus_eft-eco``). The rtl check left 273 of 48,753 compare points
 to random runs for ``lupus_eft`` and 276 of 48,760 for ``lupus_eft-eco``. ``signoff lock``
 passed on the release clone.
+
+Surviving mutants
+-----------------
+
+Each configuration's mutants check ended with three survivors. From the release run's
+report of ``lupus_eft`` (that of ``lupus_eft-eco`` names the same mutants in the patched
+copy)::
+
+    note: all: set aside by rule, without proof, and redrawn: 9, 16. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    note: survivor 7 (all): rtl/track_update.sv:325: u_update.stage_sum[19] stuck at 0 (Yosys's $dff, pin Q, bit 9 of 10)
+    note: survivor 31 (all): rtl/corner_circle.sv:107: bit 1 of a constant inverted in 'length[p] <= COUNT_BITS'(ARC_MAX)', in the logic of u_corner.u_inner.pixel_pass (Yosys's $le, pin B, bit 1 of 3)
+    note: survivor 104 (control): rtl/surface_bank.sv:101: bit 0 of a constant inverted in 'if (core_reset) begin', in the logic of u_bank_0.data_patch
+
+In signoff-record-14's ``lupus_eft-eco``, 9 survived in place of 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench passes
+   * - 7, bit 9 of a score stuck at 0
+     - A score never sets bit 9, since 32 events of weight 3 reach 96.
+   * - 9, the test pin of bank 7's slot clock gate inverted
+     - The slot registers load every cycle, but each extra load is overwritten before the
+       bank reads it.
+   * - 31, the inner circle's arc bound ``ARC_MAX`` read as 4 in place of 6
+     - No run fails, and we have not shown why. The locked testbench takes no new case.
+   * - 104, bank 0's ``data_patch`` reset to 1
+     - It only opens the weight register during the core reset, when zeros are loaded, and
+       every patch rewrites the column before it is used.
