@@ -355,7 +355,7 @@ reviewed once before work started.
      - medium
      - The record run comes first, from a clean checkout, and ``runs/signoff.csv`` is
        committed alone. The release run then runs at that commit.
-     - Runs signoff-record-13 and signoff-release-13 (README)
+     - Runs signoff-record-13 and signoff-release-13 ("Lupus-EFT releases", Commits)
 
 Review of the plan of release 1.4
 ---------------------------------
