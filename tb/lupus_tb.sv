@@ -756,6 +756,29 @@ module lupus_tb;
     if (model.n_spawns < 10 || model.n_drops < 5) fail("random run spawned or dropped too little");
   endtask
 
+  // ONE-CYCLE CORE RESET IN FLIGHT
+  // Six spawn reports wait in the FIFO while a seventh corner goes through its check
+  // and patch. The reset falls offset cycles after that corner's acceptance, with
+  // trk_ready high from a few cycles before it, so that a report may be taken in it.
+  localparam int SHORT_RESET_AT [4] = '{19, 20, 30, 31};
+
+  task automatic short_reset_in_flight(int offset);
+    longint accept;
+    trk_mode = READY_HOLD;
+    for (int i = 0; i < 6; i++) corner_recipe(20 + 40 * (i % 3), 60 + 60 * (i / 3), 1, 0);
+    corner_recipe(60, 200, 1, 0);
+    drain_stream();
+    accept = last_accept;
+    goto_cycle(accept + offset - 5);
+    if (model.live_tracks() < 6 || model.fifo_count < 6)
+      fail($sformatf("test setup: %0d tracks and %0d reports ahead of the short reset", model.live_tracks(),
+                     model.fifo_count));
+    trk_mode = READY_ALWAYS;
+    goto_cycle(accept + offset - 3);
+    core_reset_pulse(1);
+    wait_core_ready();
+  endtask
+
   // REGION EDGES AND HAZARDS
   task automatic test_edges();
     int got;
@@ -843,6 +866,18 @@ module lupus_tb;
     ring_write(0, 0);
     ring_write(1, 0);
     ring_expect(0, 0);
+
+    // STAT_OUTSIDE past 512
+    for (int i = 0; i < 500; i++) ev_sensor(128 + pick(0, 895), pick(0, 511), i % 2, sensor_us);
+    quiesce();
+    if (model.stat_outside < 512) fail($sformatf("test setup: %0d events outside, expected 512 or more", model.stat_outside));
+    ring_expect('h10, model.stat_outside);
+
+    // one-cycle core resets in flight
+    // Offsets one cycle apart meet both phases of trk_valid, which is high every second cycle.
+    expire_tracks();
+    foreach (SHORT_RESET_AT[k]) short_reset_in_flight(SHORT_RESET_AT[k]);
+    quiesce();
   endtask
 
   // TRACKS
