@@ -1475,6 +1475,41 @@ module lupus_tb;
         fail($sformatf("model corner decision %0d differs from window %0d", model.last_corner, w));
     end
     quiesce();
+
+    // TEST BOUNDS AND TEMPLATE WEIGHTS
+    core_reset_pulse(3);
+    wait_core_ready();
+
+    // A south corner one column west of the tested columns spawns nothing. The arcs lie
+    // south so that no recipe pixel is left in the window column west of the region.
+    sensor_us = 1000;
+    corner_recipe(3, 40, 1, 1);
+    quiesce(45);
+    if (model.live_tracks() != 0) fail("test setup: corner at column 3 spawned");
+
+    // a weight in template row 13 alone decides the move, for a spawn with yl mod 16 below 8
+    ev(61, 105, 1, 2 * 990);
+    sensor_us = 2 * 1000 - 14;
+    spawn_track(60, 100, 1, 3);
+    move_track(61, 105, 0, 1);
+    if (model.find_track(60, 101) < 0) fail("test setup: row 13 weight did not move the track");
+
+    // weight 3 for a pixel 255 ticks ahead of a spawn tick near the wrap (word row 2 of
+    // bank 4, tick bit 1 set)
+    ev(60, 162, 1, 2 * 89);
+    sensor_us = 2 * 32602 - 14;
+    spawn_track(58, 158, 1, 3);
+    move_track(60, 162, 1, 0);
+    if (model.find_track(59, 158) < 0) fail("test setup: weight ahead of the wrap did not move the track");
+
+    // weights are aged from the spawn tick, not from the tick of the next event
+    sensor_us = 2 * 2000 - 14;
+    corner_recipe(58, 220, 0, 3);
+    ev(20, 200, 0, 2 * 3000);
+    quiesce(45);
+    move_track(58, 220, 1, 1, 0);
+    if (model.find_track(59, 221) < 0) fail("test setup: centre weight did not move the track");
+    quiesce();
   endtask
 
   // CORNER RULE EDGES
