@@ -1601,6 +1601,21 @@ module lupus_tb;
     if (model.live_tracks() == 12) full_lattices++;
   endtask
 
+  // Twelve tracks whose index is set by the spawn order. Track 4 sits on row 4, so
+  // a warp of -4.5 rows leaves it at py = -8, which still rounds into the region.
+  localparam int FULL_X [12] = '{20, 60, 100, 20, 100, 60, 100, 40, 40, 100, 100, 57};
+  localparam int FULL_Y [12] = '{200, 200, 200, 240, 4, 240, 240, 120, 137, 60, 120, 120};
+
+  task automatic fill_table();
+    core_reset_pulse();
+    wait_core_ready();
+    for (int t = 0; t < 12; t++) corner_recipe(FULL_X[t], FULL_Y[t], 1, 0);
+    quiesce(45);
+    for (int t = 0; t < 12; t++)
+      if (model.find_track(FULL_X[t], FULL_Y[t]) != t)
+        fail($sformatf("test setup: track %0d not spawned at (%0d, %0d)", t, FULL_X[t], FULL_Y[t]));
+  endtask
+
   task automatic test_pairs();
     for (int round = 0; round < 14; round++) begin
       int x0 = pick(8, 30);
@@ -1649,6 +1664,59 @@ module lupus_tb;
 
     // pair 4 and 5 closed by a move between the sweep and the commit
     for (int axis = 0; axis < 2; axis++) late_pair(axis, axis);
+
+    // FULL TABLE
+    fill_table();
+
+    // The translation alone lands outside the region, and every track stays in it.
+    send_warp(warp_word(ONE, 0, 0, ONE, 0, -72));
+    wait_warp_commit();
+    quiesce();
+    if (model.live_tracks() != 12 || model.py[4] != -8)
+      fail("test setup: shift of -4.5 rows dropped a track or missed py = -8 for track 4");
+
+    // Tracks 7 and 11 are closed to 16 by a warp. Track 2 moves after the sweep,
+    // so its proximity pass is the last one before the commit.
+    begin
+      int x = round_pixel(model.px[2]);
+      int y = round_pixel(model.py[2]);
+      int moves = model.n_moves;
+      longint p0;
+      push_track(x, y, 1, 0, 1, 31 - model.count[2]);
+      quiesce(30);
+      p0 = next_phase0(cycle + 30);
+      goto_cycle(p0 - 1);
+      ev(x + 1, y, 1, sensor_us);
+      sensor_us += 2;
+      goto_cycle(p0 + 6);
+      send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * FULL_X[7] / 17, 0));
+      wait_warp_commit();
+      quiesce();
+      if (model.n_moves != moves + 1 || model.move_cycle < last_warp + 20 || model.last_commit <= model.move_cycle)
+        fail($sformatf("test setup: move of track 2 in %0d not between the sweep after %0d and the commit in %0d",
+                       model.move_cycle, last_warp, model.last_commit));
+      if (model.valid[11] || model.live_tracks() != 11 || model.round_distance(7, 11) != 16)
+        fail("test setup: the warp did not close tracks 7 and 11 alone");
+    end
+
+    // track 7 moves to 16 from the younger track 8
+    begin
+      int x = round_pixel(model.px[7]);
+      int y = round_pixel(model.py[7]);
+      move_track(x, y, 0, 1);
+      if (model.find_track(x, y + 1) != 7 || model.valid[8] || model.round_distance(7, 8) != 16)
+        fail("test setup: move of track 7 did not drop track 8");
+    end
+
+    // A corner 12 rows below track 4 must see it within 16 and not spawn.
+    begin
+      int spawns = model.n_spawns;
+      corner_recipe(round_pixel(model.px[4]), 12, 1, 0);
+      quiesce();
+      if (!model.last_corner || model.n_spawns != spawns || !model.valid[4] || model.py[4] >= 0)
+        fail("test setup: corner under track 4 not tested against py = -8");
+    end
+    expire_tracks(2, 2);
   endtask
 
   localparam int PAIR_X = 40, PAIR_Y = 60;
