@@ -756,6 +756,29 @@ module lupus_tb;
     if (model.n_spawns < 10 || model.n_drops < 5) fail("random run spawned or dropped too little");
   endtask
 
+  // ONE-CYCLE CORE RESET IN FLIGHT
+  // Six spawn reports wait in the FIFO while a seventh corner goes through its check
+  // and patch. The reset falls offset cycles after that corner's acceptance, with
+  // trk_ready high from a few cycles before it, so that a report may be taken in it.
+  localparam int SHORT_RESET_AT [4] = '{19, 20, 30, 31};
+
+  task automatic short_reset_in_flight(int offset);
+    longint accept;
+    trk_mode = READY_HOLD;
+    for (int i = 0; i < 6; i++) corner_recipe(20 + 40 * (i % 3), 60 + 60 * (i / 3), 1, 0);
+    corner_recipe(60, 200, 1, 0);
+    drain_stream();
+    accept = last_accept;
+    goto_cycle(accept + offset - 5);
+    if (model.live_tracks() < 6 || model.fifo_count < 6)
+      fail($sformatf("test setup: %0d tracks and %0d reports ahead of the short reset", model.live_tracks(),
+                     model.fifo_count));
+    trk_mode = READY_ALWAYS;
+    goto_cycle(accept + offset - 3);
+    core_reset_pulse(1);
+    wait_core_ready();
+  endtask
+
   // REGION EDGES AND HAZARDS
   task automatic test_edges();
     int got;
@@ -843,6 +866,18 @@ module lupus_tb;
     ring_write(0, 0);
     ring_write(1, 0);
     ring_expect(0, 0);
+
+    // STAT_OUTSIDE past 512
+    for (int i = 0; i < 500; i++) ev_sensor(128 + pick(0, 895), pick(0, 511), i % 2, sensor_us);
+    quiesce();
+    if (model.stat_outside < 512) fail($sformatf("test setup: %0d events outside, expected 512 or more", model.stat_outside));
+    ring_expect('h10, model.stat_outside);
+
+    // one-cycle core resets in flight
+    // Offsets one cycle apart meet both phases of trk_valid, which is high every second cycle.
+    expire_tracks();
+    foreach (SHORT_RESET_AT[k]) short_reset_in_flight(SHORT_RESET_AT[k]);
+    quiesce();
   endtask
 
   // TRACKS
@@ -1475,6 +1510,41 @@ module lupus_tb;
         fail($sformatf("model corner decision %0d differs from window %0d", model.last_corner, w));
     end
     quiesce();
+
+    // TEST BOUNDS AND TEMPLATE WEIGHTS
+    core_reset_pulse(3);
+    wait_core_ready();
+
+    // A south corner one column west of the tested columns spawns nothing. The arcs lie
+    // south so that no recipe pixel is left in the window column west of the region.
+    sensor_us = 1000;
+    corner_recipe(3, 40, 1, 1);
+    quiesce(45);
+    if (model.live_tracks() != 0) fail("test setup: corner at column 3 spawned");
+
+    // a weight in template row 13 alone decides the move, for a spawn with yl mod 16 below 8
+    ev(61, 105, 1, 2 * 990);
+    sensor_us = 2 * 1000 - 14;
+    spawn_track(60, 100, 1, 3);
+    move_track(61, 105, 0, 1);
+    if (model.find_track(60, 101) < 0) fail("test setup: row 13 weight did not move the track");
+
+    // weight 3 for a pixel 255 ticks ahead of a spawn tick near the wrap (word row 2 of
+    // bank 4, tick bit 1 set)
+    ev(60, 162, 1, 2 * 89);
+    sensor_us = 2 * 32602 - 14;
+    spawn_track(58, 158, 1, 3);
+    move_track(60, 162, 1, 0);
+    if (model.find_track(59, 158) < 0) fail("test setup: weight ahead of the wrap did not move the track");
+
+    // weights are aged from the spawn tick, not from the tick of the next event
+    sensor_us = 2 * 2000 - 14;
+    corner_recipe(58, 220, 0, 3);
+    ev(20, 200, 0, 2 * 3000);
+    quiesce(45);
+    move_track(58, 220, 1, 1, 0);
+    if (model.find_track(59, 221) < 0) fail("test setup: centre weight did not move the track");
+    quiesce();
   endtask
 
   // CORNER RULE EDGES
@@ -1601,6 +1671,21 @@ module lupus_tb;
     if (model.live_tracks() == 12) full_lattices++;
   endtask
 
+  // Twelve tracks whose index is set by the spawn order. Track 4 sits on row 4, so
+  // a warp of -4.5 rows leaves it at py = -8, which still rounds into the region.
+  localparam int FULL_X [12] = '{20, 60, 100, 20, 100, 60, 100, 40, 40, 100, 100, 57};
+  localparam int FULL_Y [12] = '{200, 200, 200, 240, 4, 240, 240, 120, 137, 60, 120, 120};
+
+  task automatic fill_table();
+    core_reset_pulse();
+    wait_core_ready();
+    for (int t = 0; t < 12; t++) corner_recipe(FULL_X[t], FULL_Y[t], 1, 0);
+    quiesce(45);
+    for (int t = 0; t < 12; t++)
+      if (model.find_track(FULL_X[t], FULL_Y[t]) != t)
+        fail($sformatf("test setup: track %0d not spawned at (%0d, %0d)", t, FULL_X[t], FULL_Y[t]));
+  endtask
+
   task automatic test_pairs();
     for (int round = 0; round < 14; round++) begin
       int x0 = pick(8, 30);
@@ -1649,6 +1734,59 @@ module lupus_tb;
 
     // pair 4 and 5 closed by a move between the sweep and the commit
     for (int axis = 0; axis < 2; axis++) late_pair(axis, axis);
+
+    // FULL TABLE
+    fill_table();
+
+    // The translation alone lands outside the region, and every track stays in it.
+    send_warp(warp_word(ONE, 0, 0, ONE, 0, -72));
+    wait_warp_commit();
+    quiesce();
+    if (model.live_tracks() != 12 || model.py[4] != -8)
+      fail("test setup: shift of -4.5 rows dropped a track or missed py = -8 for track 4");
+
+    // Tracks 7 and 11 are closed to 16 by a warp. Track 2 moves after the sweep,
+    // so its proximity pass is the last one before the commit.
+    begin
+      int x = round_pixel(model.px[2]);
+      int y = round_pixel(model.py[2]);
+      int moves = model.n_moves;
+      longint p0;
+      push_track(x, y, 1, 0, 1, 31 - model.count[2]);
+      quiesce(30);
+      p0 = next_phase0(cycle + 30);
+      goto_cycle(p0 - 1);
+      ev(x + 1, y, 1, sensor_us);
+      sensor_us += 2;
+      goto_cycle(p0 + 6);
+      send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * FULL_X[7] / 17, 0));
+      wait_warp_commit();
+      quiesce();
+      if (model.n_moves != moves + 1 || model.move_cycle < last_warp + 20 || model.last_commit <= model.move_cycle)
+        fail($sformatf("test setup: move of track 2 in %0d not between the sweep after %0d and the commit in %0d",
+                       model.move_cycle, last_warp, model.last_commit));
+      if (model.valid[11] || model.live_tracks() != 11 || model.round_distance(7, 11) != 16)
+        fail("test setup: the warp did not close tracks 7 and 11 alone");
+    end
+
+    // track 7 moves to 16 from the younger track 8
+    begin
+      int x = round_pixel(model.px[7]);
+      int y = round_pixel(model.py[7]);
+      move_track(x, y, 0, 1);
+      if (model.find_track(x, y + 1) != 7 || model.valid[8] || model.round_distance(7, 8) != 16)
+        fail("test setup: move of track 7 did not drop track 8");
+    end
+
+    // A corner 12 rows below track 4 must see it within 16 and not spawn.
+    begin
+      int spawns = model.n_spawns;
+      corner_recipe(round_pixel(model.px[4]), 12, 1, 0);
+      quiesce();
+      if (!model.last_corner || model.n_spawns != spawns || !model.valid[4] || model.py[4] >= 0)
+        fail("test setup: corner under track 4 not tested against py = -8");
+    end
+    expire_tracks(2, 2);
   endtask
 
   localparam int PAIR_X = 40, PAIR_Y = 60;
