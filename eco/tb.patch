@@ -171,7 +171,7 @@ diff -ru a/tb/lupus_ref.sv b/tb/lupus_ref.sv
            if (drops[i].data[6:2] == t && drops[i].birth < expected[0].birth) begin
 diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
 --- a/tb/lupus_tb.sv	2026-12-23 04:09:29.772238449 +0000
-+++ b/tb/lupus_tb.sv	2026-12-23 04:10:11.906517846 +0000
++++ b/tb/lupus_tb.sv	2026-12-23 16:21:41.439254048 +0000
 @@ -97,7 +97,7 @@
    // RING REGISTERS AS THE RING HOLDS THEM
    int ring_reg [7];
@@ -293,7 +293,106 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
      // core reset alone after one ring write, mid-traffic
      ring_write(0, 12);
      traffic(200);
-@@ -1355,6 +1424,8 @@
+@@ -1351,10 +1420,107 @@
+     quiesce();
+   endtask
+ 
++  // SPAWN_OFF WINDOW
++  int window_corners = 0;
++
++  function automatic string window_text(longint offset);
++    return (offset < 0) ? $sformatf("w - %0d", -offset) : $sformatf("w + %0d", offset);
++  endfunction
++
++  function automatic string value_text(int value);
++    return (value == 2) ? "either value" : $sformatf("value %0d", value);
++  endfunction
++
++  // Resets the core so that w + offset of the next ring write is a phase-0 cycle. The grid
++  // starts at the release, so the release cycle is set from the last reset's release to
++  // ready latency and the last write's sample cycle, which repeats with ring_clk.
++  task automatic align_slots(int offset);
++    longint latency = model.phase0 - release_seen;
++    longint release_cycle = cycle + 10;
++    while ((ring_last_write + offset - latency - release_cycle) % 5 != 0) release_cycle++;
++    core_reset_pulse(int'(release_cycle - cycle));
++    wait_core_ready();
++    $display("lupus_tb: slot grid from cycle %0d, %0d cycles after the release", model.phase0,
++             model.phase0 - release_seen);
++    if ((ring_last_write + offset - model.phase0) % 5 != 0)
++      fail($sformatf("test setup: slot grid from cycle %0d has no phase-0 cycle at %s", model.phase0,
++                     window_text(offset)));
++  endtask
++
++  // Writes SPAWN_OFF with one corner for each offset, in rising order, whose centre must be
++  // accepted in cycle w + offset. The arcs are taken beforehand and each centre is offered
++  // three cycles ahead. The frame's last byte is sampled on the fifth ring_clk edge from its
++  // start, which gives w before the frame is sent.
++  task automatic window_write(bit spawn_off, int offsets [$]);
++    bit [63:0] centres [$];
++    longint accepted [$];
++    longint start, w;
++    int period;
++    int got;
++    bit old_value = model.cfg.spawn_off;
++    int spawns = model.n_spawns;
++    int withheld = model.n_withheld;
++    int window = model.n_window;
++    int window_spawns = model.n_window_spawns;
++    int want_spawns = 0;
++    int want_withheld = 0;
++    int want_window = 0;
++
++    foreach (offsets[i]) begin
++      stream_item_t centre;
++      int n = window_corners++;
++      corner_recipe(16 + 32 * (n % 4), 40 + 60 * (n / 4), n % 2, n % 4);
++      centre = ev_queue.pop_back();
++      centres.push_back(centre.data);
++    end
++    drain_stream();
++
++    @(posedge ring_clk);
++    start = cycle;
++    @(posedge ring_clk);
++    period = int'(cycle - start);
++    start = cycle;
++    fork
++      ring_frame(0, 8'h06, spawn_off ? 16'h0003 : 16'h0001);
++      foreach (offsets[i]) begin
++        longint a = start + 5 * period + offsets[i];
++        goto_cycle(a - 3);
++        ev_queue.push_back('{gap: 0, cycles: 0, data: centres[i]});
++        goto_cycle(a + 1);
++        accepted.push_back(last_accept);
++      end
++    join
++
++    // acceptance cycles and the model's rule for them
++    w = ring_last_write;
++    foreach (offsets[i]) begin
++      int want = (offsets[i] < -20) ? old_value : (offsets[i] > 100) ? spawn_off : 2;
++      $display("lupus_tb: SPAWN_OFF %0d written in cycle %0d, corner accepted at %s, %s", spawn_off, w,
++               window_text(accepted[i] - w), value_text(want));
++      if (accepted[i] != w + offsets[i])
++        fail($sformatf("test setup: corner accepted at %s, not at %s", window_text(accepted[i] - w),
++                       window_text(offsets[i])));
++      got = model.spawn_off_of(accepted[i]);
++      if (got != want)
++        fail($sformatf("test setup: the model gives %s at %s, not %s", value_text(got), window_text(offsets[i]),
++                       value_text(want)));
++      if (want == 2) want_window++;
++      else if (want == 1) want_withheld++;
++      else want_spawns++;
++    end
++
++    quiesce();
++    if (model.n_withheld - withheld != want_withheld || model.n_window - window != want_window ||
++        model.n_spawns - spawns != want_spawns + model.n_window_spawns - window_spawns)
++      fail("test setup: a corner at the ends of the SPAWN_OFF window was no spawn candidate");
++  endtask
++
+   // RING
    task automatic test_ring();
      int values [7] = '{16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h8000, 16'h7FFF, 16'h1234, 16'hFFFE};
      int got;
@@ -302,7 +401,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
  
      ring_expect('h12, 1);
      ring_expect('h10, 0);
-@@ -1364,6 +1435,8 @@
+@@ -1364,6 +1530,8 @@
      // every register written, read back with unused bits clear
      for (int a = 0; a < 7; a++) ring_frame(0, a[6:0], values[a][15:0]);
      for (int a = 0; a < 7; a++) ring_expect(a, values[a] & REG_MASK[a]);
@@ -311,7 +410,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
      // read-only and unknown addresses
      ring_frame(0, 8'h10, 16'h5555);
      ring_frame(0, 8'h12, 16'h0000);
-@@ -1425,6 +1498,21 @@
+@@ -1425,8 +1593,34 @@
      sensor_us += 6;
      quiesce();
      if (model.live_tracks() != 0) fail("test setup: INACTIVE of 1 kept the track");
@@ -332,8 +431,21 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
 +      fail("test setup: SPAWN_OFF stream too short around its writes");
      ring_write(5, 5000);
      ring_expect(5, 5000);
++
++    // SPAWN_OFF at both ends of its window, on three slot grids
++    align_slots(-20);
++    window_write(1, '{-20, 100});
++    window_write(0, '{-20, 100});
++    align_slots(-21);
++    window_write(1, '{-21});
++    window_write(0, '{-21});
++    align_slots(101);
++    window_write(1, '{101});
++    window_write(0, '{101});
    endtask
-@@ -1996,9 +2084,9 @@
+ 
+   // SURFACE
+@@ -1996,9 +2190,9 @@
        fail($sformatf("%0d report entries still reserved at the end", model.fifo_reserved));
      if (failures == 0) ring_expect('h12, register_value('h12));
      failures += model.errors;
