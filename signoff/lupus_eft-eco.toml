@@ -68,3 +68,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/spawn_off_ring_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spawn_off_late.patch"
+fails = "bench"
