@@ -1,6 +1,6 @@
 diff -ru a/tb/lupus_ref.sv b/tb/lupus_ref.sv
---- a/tb/lupus_ref.sv	2026-12-23 04:09:29.772125878 +0000
-+++ b/tb/lupus_ref.sv	2026-12-23 04:59:21.182398665 +0000
+--- a/tb/lupus_ref.sv	2026-12-23 17:34:53.905626117 +0000
++++ b/tb/lupus_ref.sv	2026-12-23 17:34:53.912363985 +0000
 @@ -4,6 +4,8 @@
    localparam int MAX_TRACKS = 32;
    localparam int FIFO_DEPTH = 32;
@@ -170,8 +170,8 @@ diff -ru a/tb/lupus_ref.sv b/tb/lupus_ref.sv
          if (r[1:0] == 0) foreach (drops[i])
            if (drops[i].data[6:2] == t && drops[i].birth < expected[0].birth) begin
 diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
---- a/tb/lupus_tb.sv	2026-12-23 04:09:29.772238449 +0000
-+++ b/tb/lupus_tb.sv	2026-12-23 16:21:41.439254048 +0000
+--- a/tb/lupus_tb.sv	2026-12-23 17:34:53.905735653 +0000
++++ b/tb/lupus_tb.sv	2026-12-23 17:34:53.912812826 +0000
 @@ -97,7 +97,7 @@
    // RING REGISTERS AS THE RING HOLDS THEM
    int ring_reg [7];
@@ -205,7 +205,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
              end
              if (ring_hop == 0) ring_frames_taken++;
            end
-@@ -956,7 +959,37 @@
+@@ -991,7 +994,37 @@
      quiesce();
      ring_expect('h11, model.stat_refused);
      if (model.stat_refused != a + 3) fail("test setup: expected three refused spawns");
@@ -243,7 +243,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
    endtask
  
    // WARPS
-@@ -1202,6 +1235,7 @@
+@@ -1237,6 +1270,7 @@
  
    task automatic test_resets();
      longint p0;
@@ -251,7 +251,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
  
      // R1: a late sensor time right after the reset, and 40 ms later
      sensor_us = 40000;
-@@ -1272,6 +1306,41 @@
+@@ -1307,6 +1341,41 @@
      $display("lupus_tb: HELD read 0 in %0d of %0d frames right after a ring reset", held_zeros, held_reads);
      if (held_reads != 6 || held_zeros < 5) fail("HELD kept by the ring over a ring reset");
  
@@ -293,7 +293,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
      // core reset alone after one ring write, mid-traffic
      ring_write(0, 12);
      traffic(200);
-@@ -1351,10 +1420,107 @@
+@@ -1386,10 +1455,107 @@
      quiesce();
    endtask
  
@@ -401,7 +401,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
  
      ring_expect('h12, 1);
      ring_expect('h10, 0);
-@@ -1364,6 +1530,8 @@
+@@ -1399,6 +1565,8 @@
      // every register written, read back with unused bits clear
      for (int a = 0; a < 7; a++) ring_frame(0, a[6:0], values[a][15:0]);
      for (int a = 0; a < 7; a++) ring_expect(a, values[a] & REG_MASK[a]);
@@ -410,7 +410,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
      // read-only and unknown addresses
      ring_frame(0, 8'h10, 16'h5555);
      ring_frame(0, 8'h12, 16'h0000);
-@@ -1425,8 +1593,34 @@
+@@ -1460,8 +1628,34 @@
      sensor_us += 6;
      quiesce();
      if (model.live_tracks() != 0) fail("test setup: INACTIVE of 1 kept the track");
@@ -445,7 +445,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
    endtask
  
    // SURFACE
-@@ -1996,9 +2190,9 @@
+@@ -2169,9 +2363,9 @@
        fail($sformatf("%0d report entries still reserved at the end", model.fifo_reserved));
      if (failures == 0) ring_expect('h12, register_value('h12));
      failures += model.errors;
