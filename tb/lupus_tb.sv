@@ -878,6 +878,20 @@ module lupus_tb;
     expire_tracks();
     foreach (SHORT_RESET_AT[k]) short_reset_in_flight(SHORT_RESET_AT[k]);
     quiesce();
+
+    // STAT_REFUSED saturation
+    // With the table full, one corner's centre is repeated at a fixed tick, so every
+    // repeat is a refused spawn, until the counter holds at 65535 (about 328,000 cycles).
+    expire_tracks();
+    for (int i = 0; i < model.n_tracks; i++) corner_recipe(10 + 22 * (i % 5), 10 + 22 * (i / 5), 1, 0);
+    quiesce();
+    if (model.live_tracks() != model.n_tracks) fail("test setup: the table is not full");
+    corner_recipe(60, 200, 1, 0);
+    sensor_us -= 2;
+    for (int i = 0; i < 65540; i++) ev(60, 200, 1, sensor_us);
+    quiesce();
+    if (model.stat_refused != 65535) fail($sformatf("test setup: STAT_REFUSED at %0d, not saturated", model.stat_refused));
+    ring_expect('h11, model.stat_refused);
   endtask
 
   // TRACKS
