@@ -1,4 +1,4 @@
-"""Components, rows and sizes read from DEF and LEF files."""
+"""Components, rows, nets, sizes and pin directions read from DEF and LEF files."""
 
 import os
 import re
@@ -24,16 +24,11 @@ class Def:
         self.ports = {}           # port: direction
         self.nets = {}            # net: [(instance or PIN, pin)]
         self.net_use = {}
-        self.current = None
-        self.open = False
         section = None
         pending = []
         with open(path) as stream:
             for line in stream:
                 text = line.strip()
-                if section in ("pins", "nets"):
-                    section = self.read_connectivity(section, text)
-                    continue
                 if section is None:
                     if text.startswith("UNITS DISTANCE MICRONS"):
                         self.units = int(text.split()[3])
@@ -51,9 +46,9 @@ class Def:
                     elif text.startswith("COMPONENTS "):
                         section = "components"
                     elif nets and text.startswith("PINS "):
-                        section = "pins"
+                        self.read_connectivity("pins", stream, path)
                     elif nets and text.startswith("NETS "):
-                        section = "nets"
+                        self.read_connectivity("nets", stream, path)
                     continue
                 if text.startswith("END COMPONENTS"):
                     section = None
@@ -81,79 +76,69 @@ class Def:
             raise ValueError(f"{path}: no NETS section")
 
     # PINS AND NETS
-    # A net's pins come before its first '+'; the routing after it is skipped.
-    def read_connectivity(self, section, text):
-        if text == f"END {section.upper()}":
-            return None
-        if text.startswith("- "):
-            name, _, text = text[2:].partition(" ")
-            self.current = bare(name)
-            self.open = True
-            if section == "nets":
-                self.nets[self.current] = []
-        if section == "pins":
-            direction = re.search(r"\+\s+DIRECTION\s+(\w+)", text)
-            if direction:
-                self.ports[self.current] = direction.group(1)
-            return section
-        if self.open:
-            body, plus, _ = text.partition("+")
-            if plus or body.endswith(";"):
-                self.open = False
-            self.nets[self.current].extend((bare(instance), pin) for instance, pin in
-                                           CONNECTION.findall(body.rstrip(";")))
-        if "+ USE " in text:
-            self.net_use[self.current] = text.split("+ USE ", 1)[1].split()[0]
-        return section
+    # Each section is read on from the caller's stream up to its END line. A net's pins come
+    # before its first '+'; the routing after it is skipped.
+    def read_connectivity(self, section, stream, path):
+        name = None
+        open_pins = False
+        for line in stream:
+            text = line.strip()
+            if text == f"END {section.upper()}":
+                return
+            if text.startswith("- "):
+                name, _, text = text[2:].partition(" ")
+                name = bare(name)
+                open_pins = True
+                if section == "nets":
+                    self.nets[name] = []
+            if section == "pins":
+                direction = re.search(r"\+\s+DIRECTION\s+(\w+)", text)
+                if direction:
+                    self.ports[name] = direction.group(1)
+                continue
+            if open_pins:
+                body, plus, _ = text.partition("+")
+                if plus or body.endswith(";"):
+                    open_pins = False
+                self.nets[name].extend((bare(instance), pin) for instance, pin in CONNECTION.findall(body.rstrip(";")))
+            if "+ USE " in text:
+                self.net_use[name] = text.split("+ USE ", 1)[1].split()[0]
+        raise ValueError(f"{path}: {section.upper()} section not closed")
 
 
-def read_sizes(paths):
-    """Width and height in um of every macro and site of the LEF files."""
-    sizes = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            raise FileNotFoundError(f"missing input {path}")
-        macro = None
-        with open(path) as stream:
-            for line in stream:
-                fields = line.split()
-                if len(fields) == 2 and fields[0] in ("MACRO", "SITE"):
-                    macro = fields[1]
-                elif macro and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
-                    sizes[macro] = (float(fields[1]), float(fields[3].rstrip(";")))
-                elif macro and fields[:2] == ["END", macro]:
-                    macro = None
-    return sizes
+class Lef:
+    """Width and height in um of every macro and site, and the direction of every signal pin of the macros."""
+
+    def __init__(self, paths):
+        self.sizes = {}
+        self.directions = {}      # macro: {pin: direction}
+        for path in paths:
+            if not os.path.isfile(path):
+                raise FileNotFoundError(f"missing input {path}")
+            name = None
+            pins = None
+            pin = None
+            with open(path) as stream:
+                for line in stream:
+                    fields = line.split()
+                    if len(fields) == 2 and fields[0] in ("MACRO", "SITE"):
+                        name = fields[1]
+                        if fields[0] == "MACRO":
+                            pins = self.directions.setdefault(name, {})
+                    elif pins is not None and len(fields) == 2 and fields[0] == "PIN":
+                        pin = fields[1]
+                    elif pin and len(fields) >= 2 and fields[0] == "DIRECTION":
+                        pins[pin] = fields[1].rstrip(";")
+                    elif pin and fields[:2] == ["END", pin]:
+                        pin = None
+                    elif name and len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+                        self.sizes[name] = (float(fields[1]), float(fields[3].rstrip(";")))
+                    elif name and fields[:2] == ["END", name]:
+                        name = None
 
 
-def read_directions(paths):
-    """Direction of every signal pin of the LEF files' macros."""
-    directions = {}
-    for path in paths:
-        if not os.path.isfile(path):
-            raise FileNotFoundError(f"missing input {path}")
-        macro = None
-        pin = None
-        with open(path) as stream:
-            for line in stream:
-                fields = line.split()
-                if len(fields) == 2 and fields[0] == "MACRO":
-                    macro = directions.setdefault(fields[1], {})
-                elif macro is not None and len(fields) == 2 and fields[0] == "PIN":
-                    pin = fields[1]
-                elif pin and len(fields) >= 2 and fields[0] == "DIRECTION":
-                    macro[pin] = fields[1].rstrip(";")
-                elif pin and fields[:2] == ["END", pin]:
-                    pin = None
-    return directions
-
-
-def platform_directions(platform):
-    return read_directions([os.path.join(platform, "lef", name + ".lef") for name in PLATFORM_LEFS[1:]])
-
-
-def platform_sizes(platform):
-    return read_sizes([os.path.join(platform, "lef", name + ".lef") for name in PLATFORM_LEFS])
+def platform_lef(platform):
+    return Lef([os.path.join(platform, "lef", name + ".lef") for name in PLATFORM_LEFS])
 
 
 def bare(name):

@@ -11,6 +11,7 @@ import tomllib
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout  # noqa: E402
 import spare_use  # noqa: E402
 
 GROUPS = ("clock tree", "registers", "combinational", "hold cells", "SRAMs", "spares", "change")
@@ -39,7 +40,7 @@ def change_cells(connections, args):
         return set(used), f"{len(used)} spare cells in use in {args.def_path}"
     try:
         with open(args.change) as stream:
-            listed = {line.strip().replace("\\", "") for line in stream if line.strip()}
+            listed = {layout.bare(line.strip()) for line in stream if line.strip()}
     except OSError as error:
         fail(f"cannot read {args.change}: {error}")
     if not listed:
@@ -101,7 +102,7 @@ def main():
                     watts = float(row["total_w"])
                 except (KeyError, TypeError, ValueError):
                     fail(f"{args.instances}: cannot read line {number}")
-                instance = row["instance"].replace("\\", "")
+                instance = layout.bare(row["instance"])
                 seen.add(instance)
                 group = group_of(instance, row["cell"], drivers, change)
                 totals[group] += watts * 1000.0

@@ -181,7 +181,7 @@ def read_chain_list(path):
                 chain, position = int(row["chain"]), int(row["position"])
             except (TypeError, ValueError):
                 fail(f"{path}: cannot read line {reader.line_num}")
-            listed.setdefault(chain, []).append((position, row["clock"], row["instance"].replace("\\", "")))
+            listed.setdefault(chain, []).append((position, row["clock"], layout.bare(row["instance"])))
     for chain, rows in listed.items():
         rows.sort()
         if [row[0] for row in rows] != list(range(len(rows))):
@@ -334,7 +334,7 @@ def main():
     # SPARE FLIP-FLOPS
     # An unused spare flop shifts in a clk chain. One in use is a register of the clock of its CLK
     # net and shifts in a chain of that clock.
-    connections = spare_use.Connections.from_netlist(design, layout.platform_directions(args.platform))
+    connections = spare_use.Connections.from_netlist(design, layout.platform_lef(args.platform).directions)
     unused, in_use = spare_use.flop_roles(connections)
     chain_clock = {name: "ring_clk" if chain == CHAINS - 1 else "clk"
                    for chain in range(CHAINS) for name in traced[chain]["flops"]}

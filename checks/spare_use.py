@@ -34,7 +34,7 @@ class Connections:
 
     @classmethod
     def from_def(cls, design, directions):
-        instances = {name.replace("\\", ""): (master, {}) for name, (master, _) in design.components.items()}
+        instances = {layout.bare(name): (master, {}) for name, (master, _) in design.components.items()}
         ports = {}
         for net, pins in design.nets.items():
             for instance, pin in pins:
@@ -105,7 +105,7 @@ class Connections:
 def read_layout(path, platform):
     """A DEF with its nets, and its connections."""
     design = layout.Def(path, nets=True)
-    return design, Connections.from_def(design, layout.platform_directions(platform))
+    return design, Connections.from_def(design, layout.platform_lef(platform).directions)
 
 
 def tie_net(name):

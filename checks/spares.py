@@ -30,8 +30,10 @@ def main():
     parser.add_argument("--max-share", type=float, required=True, help="percent of the placed cells")
     args = parser.parse_args()
 
-    design, connections = spare_use.read_layout(args.design, args.platform)
-    sizes = layout.platform_sizes(args.platform)
+    # One read of the kit's LEFs serves the connections and the sizes.
+    design = layout.Def(args.design, nets=True)
+    cells = layout.platform_lef(args.platform)
+    connections = spare_use.Connections.from_def(design, cells.directions)
     scale = float(design.units)
     used = spare_use.used_spares(connections)
 
@@ -52,13 +54,13 @@ def main():
         register = REGISTER.match(master) and (not spare or name in used)
         if not spare and not register:
             continue
-        if master not in sizes:
+        if master not in cells.sizes:
             missing_sizes.add(master)
             continue
         if location is None:
             unplaced.append(name)
             continue
-        width, height = sizes[master]
+        width, height = cells.sizes[master]
         centre = (location[0] / scale + width / 2.0, location[1] / scale + height / 2.0)
         if spare:
             spares.append((name, master, centre))

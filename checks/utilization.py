@@ -25,7 +25,7 @@ def main():
 
     try:
         design = layout.Def(args.design)
-        sizes = layout.platform_sizes(args.platform)
+        sizes = layout.platform_lef(args.platform).sizes
     except (OSError, ValueError) as error:
         fail(str(error))
     if not design.rows:

@@ -214,7 +214,7 @@ def main():
     if not os.path.isfile(chains):
         fail(f"missing {chains}")
     connections = spare_use.Connections.from_netlist(netlist_reader.Netlist(netlist, "lupus_eft"),
-                                                     layout.platform_directions(args.platform))
+                                                     layout.platform_lef(args.platform).directions)
     unused, in_use = spare_use.flop_roles(connections)
     with open(chains, newline="") as handle:
         listed = {layout.bare(row["instance"]): row["clock"] for row in csv.DictReader(handle)}
