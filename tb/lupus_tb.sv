@@ -1945,6 +1945,168 @@ module lupus_tb;
     end
   endtask
 
+  // recipe arcs at ages 1 to 7 before a spawn at time base
+  function automatic void recipe_arcs(int cx, int cy, int dir, longint base);
+    for (int i = 0; i < 3; i++) begin
+      int k = (INNER_START[dir] + i) % 16;
+      ev(cx + INNER_X[k], cy + INNER_Y[k], 1, base - 2 * (7 - i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int k = (OUTER_START[dir] + i) % 20;
+      ev(cx + OUTER_X[k], cy + OUTER_Y[k], 1, base - 2 * (4 - i));
+    end
+  endfunction
+
+  function automatic int spawned_track(int cx, int cy, string place);
+    int t = model.find_track(cx, cy);
+    if (t < 0) fail($sformatf("test setup: no track spawned %s", place));
+    return t;
+  endfunction
+
+  // A ring write of AGE_3 from 40 to 60, timed so that its nominal load (43 cycles
+  // after the last byte) lands in phase 3 of the slot after the spawn write, where the
+  // patch bounds are set up. Both values give the same template, so the case holds
+  // for any load cycle. A patch that mixed the two would drop pixel A to weight 2.
+  task automatic age_race();
+    int cx = 60;
+    int cy = 180;
+    longint base;
+    longint start;
+    longint written;
+    longint target;
+    longint again;
+    int offset;
+    int t;
+
+    // slot phase against the ring clock
+    start = cycle;
+    core_reset_pulse(3);
+    wait_core_ready();
+    offset = int'((model.phase0 - start) % 5);
+    ring_frame(0, 2, AGE3);
+    if (model.phase(ring_last_write + 15) != 0) begin
+      again = cycle + 1;
+      while ((ring_last_write + 15 - again - offset) % 5 != 0) again++;
+      goto_cycle(again);
+      core_reset_pulse(3);
+      wait_core_ready();
+    end
+
+    // recipe, A at age 20 and B at age 100
+    base = ((sensor_us / 65536) + 2) * 65536 + 2 * 50;
+    recipe_arcs(cx, cy, 0, base);
+    ev(cx - 5, cy + 5, 1, base - 2 * 20);
+    ev(cx + 5, cy - 5, 1, base - 2 * 100);
+    drain_stream();
+
+    // spawn 15 cycles after the last byte
+    written = ring_last_write;
+    fork
+      ring_frame(0, 2, 60);
+    join_none
+    wait (ring_last_write != written);
+    target = ring_last_write + 15;
+    if (model.phase(target) == 0 && target > cycle + 1) goto_cycle(target - 1);
+    ev(cx, cy, 1, base);
+    sensor_us = base + 1;
+    settle(110);
+    load_core_config();
+    quiesce(45);
+    t = spawned_track(cx, cy, "for the AGE_3 race");
+    if (t < 0) return;
+    if (!plan_probe(t, 3, 13, 13, 3, cx, cy)) fail("test setup: no probe for the AGE_3 race");
+    else run_probe(t, 1);
+  endtask
+
+  // Spawn at the east corner bound with a tick in the last 256 of the tick range. Four
+  // pixels must weigh 0: the patch column past the east edge (x = 128) beside a fresh
+  // pixel in column 0, patch row yl + 5 of the next word beside a fresh pixel in word
+  // row 4 above the patch, and pixels older than AGE_1 in banks 6 and 3.
+  task automatic bound_patch();
+    int cx = 123;
+    int cy = 47;
+    int probe_i_at [4] = '{13, 3, 11, 0};
+    int probe_j_at [4] = '{8, 13, 3, 7};
+    longint base;
+    int t;
+
+    base = ((sensor_us / 65536) + 2) * 65536 + 2 * 32600;
+    recipe_arcs(cx, cy, 2, base);
+    ev(0, cy, 1, base - 2 * 5);
+    ev(118, cy - 11, 1, base - 2 * 5);
+    ev(126, cy - 5, 1, base - 2 * 400);
+    ev(115, cy - 1, 1, base - 2 * 400);
+    ev(cx, cy, 1, base);
+    sensor_us = base + 1;
+    quiesce(45);
+    t = spawned_track(cx, cy, "at the east corner bound");
+    if (t < 0) return;
+
+    foreach (probe_i_at[k]) begin
+      int i = probe_i_at[k];
+      int j = probe_j_at[k];
+      if (model.weight[t][i][j] != 0 || !model.valid[t] || !plan_probe(t, i, j, i, j, cx, cy))
+        fail($sformatf("test setup: no probe for template weight (%0d, %0d)", i, j));
+      else
+        run_probe(t, 1);
+    end
+  endtask
+
+  // An east-side recipe around xl = 2, where no corner test may run. The event just
+  // before it reads an empty window, so no stale pixel west of column 0 breaks the arcs.
+  task automatic west_edge_event(int cy);
+    for (int i = 0; i < 3; i++) begin
+      ev(2 + INNER_X[INNER_START[0] + i], cy + INNER_Y[INNER_START[0] + i], 1, sensor_us);
+      sensor_us += 2;
+    end
+    for (int i = 0; i < 4; i++) begin
+      ev(2 + OUTER_X[OUTER_START[0] + i], cy + OUTER_Y[OUTER_START[0] + i], 1, sensor_us);
+      sensor_us += 2;
+    end
+    ev(60, 60, 0, sensor_us);
+    ev(2, cy, 1, sensor_us + 2);
+    sensor_us += 4;
+    quiesce(45);
+  endtask
+
+  // Twelve tracks by index, with pairs 2/8 and 4/6 17 apart along x, pair 1/7 18 apart
+  // and every other pair at least 40 apart. A warp by 16/17 about x = 30 closes 2/8 and
+  // 4/6 in its sweep. Track 1 moves one pixel towards track 7 after the sweep, so
+  // only its second pass closes 1/7. Both passes end far from tracks 2 and 4.
+  localparam int CLOSE_X [12] = '{90, 48, 30, 90, 30, 90, 47, 30, 47, 90, 90, 30};
+  localparam int CLOSE_Y [12] = '{20, 160, 40, 100, 100, 140, 100, 160, 40, 180, 220, 230};
+
+  task automatic close_pairs();
+    int moves;
+    longint p0;
+
+    core_reset_pulse(3);
+    wait_core_ready();
+    for (int k = 0; k < 12; k++) corner_recipe(CLOSE_X[k], CLOSE_Y[k], 1, k % 4);
+    quiesce(45);
+    for (int k = 0; k < 12; k++)
+      if (model.find_track(CLOSE_X[k], CLOSE_Y[k]) != k)
+        fail($sformatf("test setup: track %0d not at (%0d, %0d)", k, CLOSE_X[k], CLOSE_Y[k]));
+
+    // 32nd event of track 1 in p0, so its move is written in p0 + 27
+    push_track(CLOSE_X[1], CLOSE_Y[1], -1, 0, 1, 31 - model.count[1]);
+    quiesce(30);
+    moves = model.n_moves;
+    p0 = next_phase0(cycle + 30);
+    goto_cycle(p0 - 1);
+    ev(CLOSE_X[1] - 1, CLOSE_Y[1], 1, sensor_us);
+    sensor_us += 2;
+    goto_cycle(p0 + 6);
+    send_warp(warp_word(ONE * 16 / 17, 0, 0, ONE, 16 * 30 / 17, 0));
+    wait_warp_commit();
+    quiesce();
+    if (model.n_moves != moves + 1 || model.move_cycle < last_warp + 20 || model.last_commit <= model.move_cycle)
+      fail($sformatf("test setup: move in %0d not between the sweep after %0d and the commit in %0d",
+                     model.move_cycle, last_warp, model.last_commit));
+    if (model.valid[6] || model.valid[7] || model.valid[8] || model.live_tracks() != 9)
+      fail("test setup: the warp did not drop exactly tracks 6, 7 and 8");
+  endtask
+
   task automatic test_templates();
     // Spawn places and ticks spread the lit pixels over the banks, word rows and
     // levels, with the spawn tick on both sides of each age limit.
@@ -1959,6 +2121,12 @@ module lupus_tb;
     quiesce();
     $display("lupus_tb: %0d template probes", probes_run);
     if (probes_run < 300) fail("test setup: too few template probes");
+
+    // patch and corner bounds, close pairs off the table diagonal
+    age_race();
+    bound_patch();
+    west_edge_event(120);
+    close_pairs();
   endtask
 
   // RUN CONTROL
