@@ -1,6 +1,6 @@
 diff -ru a/tb/lupus_ref.sv b/tb/lupus_ref.sv
---- a/tb/lupus_ref.sv	2026-12-23 17:34:53.905626117 +0000
-+++ b/tb/lupus_ref.sv	2026-12-23 17:34:53.912363985 +0000
+--- a/tb/lupus_ref.sv	2026-12-23 17:59:26.453516957 +0000
++++ b/tb/lupus_ref.sv	2026-12-23 17:59:26.458768581 +0000
 @@ -4,6 +4,8 @@
    localparam int MAX_TRACKS = 32;
    localparam int FIFO_DEPTH = 32;
@@ -170,8 +170,8 @@ diff -ru a/tb/lupus_ref.sv b/tb/lupus_ref.sv
          if (r[1:0] == 0) foreach (drops[i])
            if (drops[i].data[6:2] == t && drops[i].birth < expected[0].birth) begin
 diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
---- a/tb/lupus_tb.sv	2026-12-23 17:34:53.905735653 +0000
-+++ b/tb/lupus_tb.sv	2026-12-23 17:34:53.912812826 +0000
+--- a/tb/lupus_tb.sv	2026-12-23 17:59:26.453589673 +0000
++++ b/tb/lupus_tb.sv	2026-12-23 17:59:26.459276713 +0000
 @@ -97,7 +97,7 @@
    // RING REGISTERS AS THE RING HOLDS THEM
    int ring_reg [7];
@@ -205,7 +205,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
              end
              if (ring_hop == 0) ring_frames_taken++;
            end
-@@ -991,7 +994,37 @@
+@@ -1005,7 +1008,37 @@
      quiesce();
      ring_expect('h11, model.stat_refused);
      if (model.stat_refused != a + 3) fail("test setup: expected three refused spawns");
@@ -216,7 +216,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
 +    quiesce();
 +    ring_expect('h11, a + 3);
 +    ring_write(6, 1);
-+    expire_tracks();
+     expire_tracks();
 +
 +    // SPAWN_OFF with free entries: corners spawn nothing and hold no patch slot, while
 +    // two older tracks go on scoring, moving, warping and dropping
@@ -238,12 +238,12 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
 +    if (model.n_spawns != b || model.n_moves != c + 8 || model.n_withheld < d + 20 ||
 +        model.find_track(37, 40) < 0 || model.find_track(93, 196) < 0)
 +      fail("test setup: SPAWN_OFF stream did not withhold every corner and move both tracks");
-     expire_tracks();
++    expire_tracks();
 +    ring_write(6, 1);
    endtask
  
    // WARPS
-@@ -1237,6 +1270,7 @@
+@@ -1251,6 +1284,7 @@
  
    task automatic test_resets();
      longint p0;
@@ -251,7 +251,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
  
      // R1: a late sensor time right after the reset, and 40 ms later
      sensor_us = 40000;
-@@ -1307,6 +1341,41 @@
+@@ -1321,6 +1355,41 @@
      $display("lupus_tb: HELD read 0 in %0d of %0d frames right after a ring reset", held_zeros, held_reads);
      if (held_reads != 6 || held_zeros < 5) fail("HELD kept by the ring over a ring reset");
  
@@ -293,7 +293,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
      // core reset alone after one ring write, mid-traffic
      ring_write(0, 12);
      traffic(200);
-@@ -1386,10 +1455,107 @@
+@@ -1400,10 +1469,107 @@
      quiesce();
    endtask
  
@@ -401,7 +401,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
  
      ring_expect('h12, 1);
      ring_expect('h10, 0);
-@@ -1399,6 +1565,8 @@
+@@ -1413,6 +1579,8 @@
      // every register written, read back with unused bits clear
      for (int a = 0; a < 7; a++) ring_frame(0, a[6:0], values[a][15:0]);
      for (int a = 0; a < 7; a++) ring_expect(a, values[a] & REG_MASK[a]);
@@ -410,7 +410,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
      // read-only and unknown addresses
      ring_frame(0, 8'h10, 16'h5555);
      ring_frame(0, 8'h12, 16'h0000);
-@@ -1460,8 +1628,34 @@
+@@ -1474,8 +1642,34 @@
      sensor_us += 6;
      quiesce();
      if (model.live_tracks() != 0) fail("test setup: INACTIVE of 1 kept the track");
@@ -445,7 +445,7 @@ diff -ru a/tb/lupus_tb.sv b/tb/lupus_tb.sv
    endtask
  
    // SURFACE
-@@ -2169,9 +2363,9 @@
+@@ -2351,9 +2545,9 @@
        fail($sformatf("%0d report entries still reserved at the end", model.fifo_reserved));
      if (failures == 0) ring_expect('h12, register_value('h12));
      failures += model.errors;
