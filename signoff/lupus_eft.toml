@@ -30,7 +30,8 @@ patch = "tests/faults/held_ring_reset.patch"
 fails = "bench"
 
 # The corner rule's bounds ("Lupus-EFT interface", Corner test): each bound of each circle
-# read one pixel narrower and one wider must fail the bench.
+# read one pixel narrower and one wider must fail the bench. The wider ones run in the whole
+# run only, to keep CI within its aim.
 [[fault]]
 patch = "tests/faults/corner_inner_arc_min_narrow.patch"
 fails = "bench"
@@ -38,6 +39,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_inner_arc_min_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_inner_arc_max_narrow.patch"
@@ -46,6 +48,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_inner_arc_max_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_inner_complement_min_narrow.patch"
@@ -54,6 +57,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_inner_complement_min_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_inner_complement_max_narrow.patch"
@@ -62,6 +66,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_inner_complement_max_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_outer_arc_min_narrow.patch"
@@ -70,6 +75,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_outer_arc_min_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_outer_arc_max_narrow.patch"
@@ -78,6 +84,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_outer_arc_max_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_outer_complement_min_narrow.patch"
@@ -86,6 +93,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_outer_complement_min_wide.patch"
 fails = "bench"
+release = true
 
 [[fault]]
 patch = "tests/faults/corner_outer_complement_max_narrow.patch"
@@ -94,3 +102,4 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/corner_outer_complement_max_wide.patch"
 fails = "bench"
+release = true
