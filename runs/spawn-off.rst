@@ -247,6 +247,49 @@ at (x, y) in um of their lower left corners: (238.08, 95.66) and (238.08, 105.22
 belong to the ring register's, the load copy's and the read decode's nets between hub_03
 and the ring node, and to ``clknet_leaf_5_ring_clk``.
 
+Further draws on release 1.4's database, rebuilt from a clean clone of 8220f5a (the build
+of signoff-release-14), checked both. Seeds 8 to 14 were drawn in order
+(``signoff run signoff/lupus_eft-eco.toml --only drc --seed N``). The draw favours windows
+that hold more wires, and these two hold few, so seeds 8 to 11 drew neither. A draw whose
+clips held no window that was still unchecked was stopped once its clips were written
+(seeds 11 and 13). The draws that ran to the end all passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - (238.08, 95.66)
+     - (238.08, 105.22)
+     - drc
+   * - drc-seed-8, 9 and 10
+     - no
+     - no
+     - pass (2601, 2656 and 2662 s)
+   * - drc-seed-11
+     - no
+     - no
+     - stopped after its clips
+   * - drc-seed-12
+     - checked
+     - no
+     - pass (2504 s)
+   * - drc-seed-13
+     - in its clips
+     - no
+     - stopped after its clips
+   * - drc-seed-14
+     - no
+     - checked
+     - pass (2674 s)
+
+``flow/drc_windows.py`` over the whole runs' draw, drc-seed-1 to drc-seed-10, drc-seed-12
+and drc-seed-14 reports::
+
+    drc windows: window 24 10 (238.08, 95.66 um): checked by drc-seed-12
+    drc windows: window 24 11 (238.08, 105.22 um): checked by drc-seed-14
+    drc windows: 429 of 756 windows checked by some run
+    drc windows: 31 of 31 windows of the change checked, 0 unchecked
+
 Power
 -----
 
