@@ -417,3 +417,81 @@ release 1.3) was reviewed once before work started.
        stage runs only when the base build matches it. Clean builds of 797f58f and of main
        gave the same digest.
      - The digests in ``runs/spawn-off.rst``; the ECO base step in every build
+
+Mutants that no case can kill
+-----------------------------
+
+The mutants check draws single-bit mutants of the RTL, and every survivor of the whole
+runs of release 1.4 (signoff-release-14 and signoff-record-14) and of the further draws of
+seeds 1 to 4 on both configurations was worked through. Most got a testbench case that
+kills them (``runs/bench-cases.rst``). The ones below change no output under any input that
+"Lupus-EFT interface" allows, so they stand as equivalent mutants. The number is the one
+that the draw gives, and the same change drawn in both configurations is listed once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 31 50
+
+   * - ID
+     - Draw
+     - Mutant
+     - Why no port can show it
+   * - M1
+     - whole runs, 7; seed 1, 0; seed 3, 23
+     - a high bit of a score held at 0 (``stage_sum`` bit 9, track 8's score bit 7) or
+       inverted where the update reads it (track 2, bit 8)
+     - A score is cleared by every spawn and every move, and the 32nd add requests the
+       move, so it takes at most 32 adds of at most 3 and never passes 96. Bits 7 to 9 are
+       always 0. The argmax reads only the sums of the 32nd add, which the inverted read
+       leaves exact after an even number of adds, and no port or register shows a score.
+   * - M2
+     - whole runs, 9
+     - the test pin of bank 7's slot clock gate inverted
+     - The slot registers then load in every cycle, but the slot bus changes once a slot,
+       and every read of those registers falls in the four cycles after its own slot's
+       load, so each extra load is replaced before it is read. This holds with
+       ``scan_en`` at 0, as functional mode requires.
+   * - M3
+     - whole runs, 104; seed 2, 0
+     - the reset value of bank 0's ``data_patch`` or bank 1's ``access_patch`` set to 1
+     - The weight register then loads zeros during the reset or just after it. Only the
+       template loads of a patch read it, each patch rewrites all 16 rows in its two read
+       passes before them, and no patch can start before the clear sweep ends.
+   * - M4
+     - seed 1, 107
+     - ``evt_corner`` without its reset
+     - The flag reaches only the register of the checked event's corner bit. Every use of
+       that register is gated by the event's valid bit, which the same reset clears, and
+       the register is loaded again at the next slot boundary.
+   * - M5
+     - seed 1, 104
+     - ``command_column_next_valid`` held at 1 for a window past column 127
+     - The term is 0 only for events at ``xl`` 124 to 127, which are not corner tested.
+       The extra reads of column 0 load only read data and window slices that no ranked
+       window uses, since every tested event reloads all nine window rows and the east
+       column, and merges and patch weights use only their own reads.
+   * - M6
+     - seed 1, 96
+     - the enable of ``offset_x`` held at 1
+     - The offset feeds only the weight register, which loads in phases 2 and 3 of a slot
+       with a hit. Its inputs (the event's column, the hit vector and the hit track's
+       position) cannot change between phases 1 and 2, because a move writes in phase 2, a
+       warp commits in phase 4, and a spawn cannot happen in a slot with a hit.
+   * - M7
+     - seed 2, 90
+     - the phase condition of ``patch_tick_first`` inverted
+     - The spawn tick changes only at the end of phase-0 cycles, so the register takes the
+       same value in phase 0 that it would take in phase 1, and its only reader loads in
+       phase 1. A core reset in between clears every pending patch.
+   * - M8
+     - seed 4, 98 (97 in ``lupus_eft-eco``)
+     - bank 2's ``row[3]`` held at 1 in ``patch_own[7]``
+     - For word row 7 both arms of the rule hold for every row, so ``patch_own[7]`` is 1
+       whatever ``row[3]`` is.
+   * - M9
+     - seed 4, 105 (104 in ``lupus_eft-eco``)
+     - bank 4's ``data_window`` without its reset
+     - It takes ``output_window``, which the reset clears in its first cycle, so it can
+       differ for one cycle after a one-cycle reset. The clear sweep of 256 cycles follows,
+       and every corner test reloads all slice rows from its own reads before the window
+       registers load.
