@@ -1801,6 +1801,24 @@ module lupus_tb;
         fail("test setup: corner under track 4 not tested against py = -8");
     end
     expire_tracks(2, 2);
+
+    // YOUNGER TRACK 5
+    // Track 5 expires alone and is spawned again 17 columns west of track 7, which
+    // then moves one column towards it, so track 5 must drop as the younger.
+    for (int t = 0; t < 8; t++) spawn_track(t < 5 ? 20 + 20 * t : t == 5 ? 40 : t == 6 ? 100 : 57, t < 5 ? 200 : 100, 1, 0);
+    sensor_us += 2 * 3000;
+    for (int t = 0; t < 8; t++) if (t != 5) ev(round_pixel(model.px[t]), round_pixel(model.py[t]), 1, sensor_us);
+    sensor_us += 2 * 2300;
+    ev(125, 2, 0, sensor_us);
+    sensor_us += 2;
+    quiesce(45);
+    spawn_track(40, 100, 1, 0);
+    if (model.find_track(40, 100) != 5 || model.find_track(57, 100) != 7 || model.birth[5] < model.birth[7])
+      fail("test setup: track 5 not spawned again after track 7");
+    move_track(57, 100, -1, 0);
+    if (model.valid[5] || model.find_track(56, 100) != 7)
+      fail("test setup: move of track 7 did not drop the younger track 5");
+    expire_tracks(2, 2);
   endtask
 
   localparam int PAIR_X = 40, PAIR_Y = 60;
