@@ -495,3 +495,8 @@ that the draw gives, and the same change drawn in both configurations is listed 
        differ for one cycle after a one-cycle reset. The clear sweep of 256 cycles follows,
        and every corner test reloads all slice rows from its own reads before the window
        registers load.
+   * - M10
+     - seed 1, 21
+     - bank 5's ``patch_own[3]`` compared against ``row + 3`` in place of ``row + 7``
+     - The mutant changes only the adder of word row 3's compare, and for the rows 0 to 7
+       that reach it ``3 <= row + 3`` holds as ``3 <= row + 7`` does.
