@@ -53,7 +53,9 @@ Commits
      - ``lupus_eft-eco``, eco-spawn-b on route-pins-d
      - ``make eco``
      - signoff-release-14, signoff-record-14 (433829c)
-     - current release
+     - current release. Commit 27f6ab3 builds the same layouts (final DEF SHA-256
+       ``5d36d014...0c408d`` and ``9cdf09bb...b2c38c``) with the testbench's new cases,
+       signed off by signoff-bench-14 (``runs/bench-cases.rst``)
 
 ``make eco`` builds the ECO'd database in ``build/eco`` after the database that it starts
 from. Main still builds release 1.3 with ``make gds`` and release 1.4 with ``make eco``.

@@ -608,3 +608,66 @@ wrote again unchanged. The rows of ``lupus_eft-eco`` come from signoff-record-14
      - not read
      - 0
      - 37,967 (sign-off)
+   * - mutants-NAME-1 to -4
+     - 909ed49 (the bench of release 1.4)
+     - ``--only mutants --seed N`` on both configurations: seed 1 failed the bar (23 of 30
+       caught), seeds 2 to 4 passed; 8, 8 and 5 survivors (``runs/bench-cases.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - drc-seed-8 to -14
+     - 8220f5a (the build of signoff-release-14)
+     - ``--only drc --seed N`` on ``lupus_eft-eco``: 8, 9, 10, 12 and 14 PASS; 11 and 13
+       stopped after their clips; the last two windows of the change checked by 12 and 14
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0
+     - not read
+   * - final-mutants-NAME-1 to -4
+     - 2f40ff3 (the bench with the new cases)
+     - ``--only mutants --seed N`` on both configurations: all pass; survivors 6, 2, 1
+       and 2, of which seed 1's 30 needed one more case and 21 is equivalent
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - signoff-bench-14a
+     - 2f40ff3 (the same layouts, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, stopped by hand after
+       ``lupus_eft``'s gatesim (24 of 24) and 23 other checks had passed, since the draw
+       of seed 1 called for one more case
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - final2-mutants-NAME-1
+     - 27f6ab3
+     - ``--only mutants --seed 1`` on both configurations: pass; survivors 0, 21, 96, 104
+       and 107, all equivalent
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - signoff-bench-14
+     - 27f6ab3 (the same layouts, built from an empty build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone: ``lupus_eft-eco`` SIGNOFF
+       PASS (31 passed, record 16 of 16), own checks 10 of 10 on both databases;
+       ``lupus_eft`` stopped by the out-of-memory killer and run again on the same build
+       (``runs/bench-cases.rst``)
+     - +81.7 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - not read
+     - 0
+     - 37,967 (sign-off)

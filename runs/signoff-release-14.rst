@@ -160,7 +160,9 @@ In signoff-record-14's ``lupus_eft-eco``, 9 survived in place of 31.
      - The slot registers load every cycle, but each extra load is overwritten before the
        bank reads it.
    * - 31, the inner circle's arc bound ``ARC_MAX`` read as 4 in place of 6
-     - No run fails, and we have not shown why. The locked testbench takes no new case.
+     - The mutant changes one pixel's compare, and no window had an inner arc of 5 or 6
+       whose only qualifying pixel was that one. The corner bound windows added after the
+       release kill it (``runs/bench-cases.rst``).
    * - 104, bank 0's ``data_patch`` reset to 1
      - It only opens the weight register during the core reset, when zeros are loaded, and
        every patch rewrites the column before it is used.
