@@ -227,8 +227,9 @@ started while the last quarter hour of ``lupus_eft-eco`` still ran.
      - Verdict
      - Function checks
    * - ``lupus_eft``
-     - second run in progress when this record was first written
-     - gatesim 24 of 24 in the second run
+     - SIGNOFF PASS in the second run, 30 passed, record 16 of 16
+     - bench 16 of 16, gatesim 24 of 24, coverage 3 of 3, mutants 28 of 30 and 19 of 20
+       caught (survivors 7, 9 and 104, M1 to M3), faults 19 of 19
    * - ``lupus_eft-eco``
      - SIGNOFF PASS, 31 passed, record 16 of 16, frozen 7 of 7, goals 7 of 7
      - bench 16 of 16, gatesim 24 of 24, coverage 3 of 3, mutants 28 of 30 and 19 of 20
@@ -236,6 +237,14 @@ started while the last quarter hour of ``lupus_eft-eco`` still ran.
    * - own checks
      - 10 of 10 on each database
      - not applicable
+
+From the report of ``lupus_eft`` in its second run::
+
+    PASS  gatesim      24 of 24 items passed, 3108 s
+    PASS  mutants      2 of 2 items passed, 4133 s
+    PASS  faults       19 of 19 items passed, 858 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lupus_eft: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 From the report of ``lupus_eft-eco``::
 

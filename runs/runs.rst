@@ -663,8 +663,8 @@ wrote again unchanged. The rows of ``lupus_eft-eco`` come from signoff-record-14
      - 27f6ab3 (the same layouts, built from an empty build)
      - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone: ``lupus_eft-eco`` SIGNOFF
        PASS (31 passed, record 16 of 16), own checks 10 of 10 on both databases;
-       ``lupus_eft`` stopped by the out-of-memory killer and run again on the same build
-       (``runs/bench-cases.rst``)
+       ``lupus_eft`` stopped by the out-of-memory killer, and run again on the same build:
+       SIGNOFF PASS (30 passed, record 16 of 16) (``runs/bench-cases.rst``)
      - +81.7 (sign-off)
      - 0
      - +5.6 (sign-off)
