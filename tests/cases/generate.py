@@ -183,6 +183,14 @@ def expected_corner(writes, pol, tick):
     return corner(codes, pol, tick)
 
 
+def window_words(writes, pol, tick, result):
+    """One window as the bench reads it: a header, the writes, and zeros to its size."""
+    words = [(result << 31) | (pol << 30) | (len(writes) << 24) | tick]
+    for dx, dy, p, t in writes:
+        words.append((1 << 31) | ((dx & 15) << 24) | ((dy & 15) << 20) | (p << 16) | t)
+    return words + [0] * (WINDOW_WORDS - len(words))
+
+
 def corner_windows(rng):
     words = []
     results = []
@@ -194,10 +202,7 @@ def corner_windows(rng):
             if len(writes) < WINDOW_WORDS and (result == (n % 3 != 2) or rng.random() < 0.02):
                 break
         results.append(result)
-        words.append((result << 31) | (pol << 30) | (len(writes) << 24) | tick)
-        for dx, dy, p, t in writes:
-            words.append((1 << 31) | ((dx & 15) << 24) | ((dy & 15) << 20) | (p << 16) | t)
-        words += [0] * (WINDOW_WORDS - 1 - len(writes))
+        words += window_words(writes, pol, tick, result)
     return words, results
 
 
@@ -299,10 +304,7 @@ def edge_windows(rng):
         chosen.append((writes, pol, tick, result))
     words = []
     for writes, pol, tick, result in chosen:
-        words.append((result << 31) | (pol << 30) | (len(writes) << 24) | tick)
-        for dx, dy, p, t in writes:
-            words.append((1 << 31) | ((dx & 15) << 24) | ((dy & 15) << 20) | (p << 16) | t)
-        words += [0] * (WINDOW_WORDS - 1 - len(writes))
+        words += window_words(writes, pol, tick, result)
     possible = 2 * (len(INNER) + len(OUTER)) * len(FAULTS)
     return words, [c[3] for c in chosen], sum(1 for v in seen.values() if v >= 2), possible // 2
 
@@ -386,11 +388,9 @@ def bound_windows(rng):
         assert result == (sum(parts) in lengths and len(parts) == 1), (parts, form, result)
         assert len(writes) < WINDOW_WORDS
         chosen.append(("inner" if focus is INNER else "outer", parts, form, result))
-        words.append((result << 31) | (pol << 30) | (len(writes) << 24) | tick)
-        for dx, dy, p, t in writes:
-            words.append((1 << 31) | ((dx & 15) << 24) | ((dy & 15) << 20) | (p << 16) | t)
-        words += [0] * (WINDOW_WORDS - 1 - len(writes))
+        words += window_words(writes, pol, tick, result)
     return words, chosen
+
 
 # WARPS
 def warp_cases(rng):
