@@ -19,6 +19,7 @@ module config_ring (
   output logic [14:0] cfg_age1,
   output logic [14:0] cfg_inactive,
   output logic        cfg_enable,
+  output logic        cfg_spawn_off,
   output logic        cfg_loaded
 );
 
@@ -28,7 +29,7 @@ module config_ring (
   logic        ring_reset_hold;
   logic        load_request;
   logic        load_ack;
-  logic [79:0] load_data;
+  logic [80:0] load_data;
   logic        status_request;
   logic        status_ack;
   logic [33:0] status_data;
@@ -120,7 +121,7 @@ module config_ring (
 
   always_ff @(posedge clk) begin
     if (!core_reset && load_done) begin
-      {cfg_enable, cfg_inactive, cfg_age1, cfg_age2, cfg_age3, cfg_origin_y, cfg_origin_x} <= load_data;
+      {cfg_spawn_off, cfg_enable, cfg_inactive, cfg_age1, cfg_age2, cfg_age3, cfg_origin_y, cfg_origin_x} <= load_data;
     end
   end
 

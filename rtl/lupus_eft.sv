@@ -51,6 +51,7 @@ module lupus_eft #(
   logic [14:0] cfg_age1;
   logic [14:0] cfg_inactive;
   logic        cfg_enable;
+  logic        cfg_spawn_off;
   logic        cfg_loaded;
   logic        stat_outside_inc;
   logic        stat_refused_inc;
@@ -75,6 +76,7 @@ module lupus_eft #(
     .cfg_age1         (cfg_age1),
     .cfg_inactive     (cfg_inactive),
     .cfg_enable       (cfg_enable),
+    .cfg_spawn_off    (cfg_spawn_off),
     .cfg_loaded       (cfg_loaded)
   );
 
@@ -551,6 +553,7 @@ module lupus_eft #(
     .slot_phase         (slot_phase),
     .core_ready         (core_ready),
     .cfg_inactive       (cfg_inactive),
+    .cfg_spawn_off      (cfg_spawn_off),
     .evt_slot           (evt_slot),
     .evt_valid          (evt_valid),
     .evt_x              (evt_x),

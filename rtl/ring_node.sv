@@ -11,7 +11,7 @@ module ring_node (
   output logic        ring_reset_hold,  // ring reset towards the core
   input  logic        load_request,
   output logic        load_ack,
-  output logic [79:0] load_data,
+  output logic [80:0] load_data,
   input  logic        status_request,
   output logic        status_ack,
   input  logic [33:0] status_data
@@ -88,6 +88,7 @@ module ring_node (
   logic [14:0] age1;
   logic [14:0] inactive;
   logic        enable;
+  logic        spawn_off;
   logic [15:0] stat_outside;
   logic [15:0] stat_refused;
   logic        stat_loaded;
@@ -108,6 +109,7 @@ module ring_node (
       age1 <= 15'd400;
       inactive <= 15'd5000;
       enable <= 1'b1;
+      spawn_off <= 1'b0;
       write_flag <= 1'b0;
     end else if (write_strobe) begin
       case (command[6:0])
@@ -117,7 +119,10 @@ module ring_node (
         7'h03:   age2 <= write_value[14:0];
         7'h04:   age1 <= write_value[14:0];
         7'h05:   inactive <= write_value[14:0];
-        7'h06:   enable <= write_value[0];
+        7'h06:   begin
+          enable <= write_value[0];
+          spawn_off <= write_value[1];
+        end
         default: ;
       endcase
       if (command[6:0] <= 7'h06) begin
@@ -134,7 +139,7 @@ module ring_node (
       7'h03:   read_value = {1'b0, age2};
       7'h04:   read_value = {1'b0, age1};
       7'h05:   read_value = {1'b0, inactive};
-      7'h06:   read_value = {15'd0, enable};
+      7'h06:   read_value = {14'd0, spawn_off, enable};
       7'h10:   read_value = stat_outside;
       7'h11:   read_value = stat_refused;
       7'h12:   read_value = {14'd0, stat_held, stat_loaded};
@@ -165,7 +170,7 @@ module ring_node (
   always_ff @(posedge ring_clk) begin
     load_ack <= load_request_sync;
     if (load_request_sync && !load_ack) begin
-      load_data <= {enable, inactive, age1, age2, age3, origin_y, origin_x};
+      load_data <= {spawn_off, enable, inactive, age1, age2, age3, origin_y, origin_x};
     end
   end
 

@@ -9,6 +9,7 @@ module spawn_unit #(
 
   input  logic                 event_valid,   // checked event, held for its slot
   input  logic                 event_corner,
+  input  logic                 spawn_off,     // core's copy of CONTROL.SPAWN_OFF
   input  logic [6:0]           event_x,
   input  logic [7:0]           event_y,
   input  logic                 event_pol,
@@ -61,7 +62,9 @@ module spawn_unit #(
   end
 
   // DECISION
-  assign candidate = slot_phase[1] && event_valid && event_corner && !near_any;
+  // While SPAWN_OFF is set, a corner with no track near it is no candidate: it spawns
+  // nothing and is not counted as refused.
+  assign candidate = slot_phase[1] && event_valid && event_corner && !spawn_off && !near_any;
   assign spawn_valid = candidate && (free != '0);
   assign spawn_track = spawn_valid ? first_free : '0;
   assign spawn_x = event_x;

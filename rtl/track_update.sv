@@ -9,6 +9,7 @@ module track_update #(
   input  logic [4:0]    slot_phase,
   input  logic          core_ready,
   input  logic [14:0]   cfg_inactive,
+  input  logic          cfg_spawn_off,
 
   input  logic          evt_slot,
   input  logic          evt_valid,
@@ -167,6 +168,7 @@ module track_update #(
     .slot_phase       (slot_phase),
     .event_valid      (event_valid),
     .event_corner     (event_corner),
+    .spawn_off        (cfg_spawn_off),
     .event_x          (event_x),
     .event_y          (event_y),
     .event_pol        (event_pol),
