@@ -4,6 +4,8 @@ package lupus_ref_pkg;
   localparam int MAX_TRACKS = 32;
   localparam int FIFO_DEPTH = 32;
   localparam int TICK_MASK = 32767;
+  localparam int CHECK_CYCLES = 20;    // acceptance to check cycle
+  localparam int LOAD_CYCLES = 100;    // a ring write reaches the core's copy within this
 
   localparam int INNER_X [16] = '{0, 1, 2, 3, 3, 3, 2, 1, 0, -1, -2, -3, -3, -3, -2, -1};
   localparam int INNER_Y [16] = '{3, 3, 2, 1, 0, -1, -2, -3, -3, -3, -2, -1, 0, 1, 2, 3};
@@ -18,6 +20,7 @@ package lupus_ref_pkg;
     int age1;
     int inactive;
     bit enable;
+    bit spawn_off;
   } config_t;
 
   typedef struct {
@@ -167,6 +170,15 @@ package lupus_ref_pkg;
     int     move_tick;
     longint patch_slots [$];
 
+    // SPAWN_OFF AROUND A WRITE
+    bit     spawn_off_before;           // core's copy before the window
+    longint spawn_off_from = -1;        // acceptance cycles that may see either value
+    longint spawn_off_to = -1;
+    bit     spawn_maybe;                // spawn inside the window, not yet seen at the ports
+    int     spawn_maybe_track;
+    int     spawn_maybe_birth;
+    longint spawn_maybe_slot;
+
     // WARP
     bit     warp_busy;
     longint warp_cycle;
@@ -196,11 +208,14 @@ package lupus_ref_pkg;
     int     n_moves;
     int     n_drops;
     int     n_refused;
+    int     n_withheld;                 // candidates that SPAWN_OFF kept from spawning
+    int     n_window;                   // candidates inside a window, with a free entry
+    int     n_window_spawns;
     int     n_commits;
     int     n_reports;
 
     function new();
-      cfg = '{origin_x: 0, origin_y: 0, age3: 25, age2: 100, age1: 400, inactive: 5000, enable: 1};
+      cfg = '{origin_x: 0, origin_y: 0, age3: 25, age2: 100, age1: 400, inactive: 5000, enable: 1, spawn_off: 0};
       core_reset(0);
     endfunction
 
@@ -238,6 +253,9 @@ package lupus_ref_pkg;
       move_written = 0;
       moved = -1;
       move_due = 0;
+      spawn_off_from = -1;
+      spawn_off_to = -1;
+      spawn_maybe = 0;
       warp_busy = 0;
       fifo_count = 0;
       fifo_reserved = 0;
@@ -281,6 +299,64 @@ package lupus_ref_pkg;
 
     function bit warp_pending();
       return warp_busy;
+    endfunction
+
+    // CONTROL.SPAWN_OFF
+    // Every ring write to 0x00..0x06 reloads the core's copy, so any of them can change
+    // the bit. Two windows that touch are merged, because the bit has only two values.
+    function void control_write(longint w, bit spawn_off);
+      if (spawn_off == cfg.spawn_off) return;
+      if (spawn_off_to < w - CHECK_CYCLES - 1) begin
+        spawn_off_before = cfg.spawn_off;
+        spawn_off_from = w - CHECK_CYCLES;
+      end
+      spawn_off_to = w + LOAD_CYCLES;
+      cfg.spawn_off = spawn_off;
+      note(w, $sformatf("SPAWN_OFF %0d written, window %0d to %0d", spawn_off, spawn_off_from, spawn_off_to));
+    endfunction
+
+    // 0 or 1, or 2 for either
+    function int spawn_off_of(longint a);
+      if (a < spawn_off_from) return spawn_off_before;
+      if (a <= spawn_off_to) return 2;
+      return cfg.spawn_off;
+    endfunction
+
+    // A spawn inside the window is kept or undone by what the ports show first. ev_ready
+    // low in its patch slot, or its report, keeps it. ev_ready high there, or another
+    // report ahead of it, undoes it.
+    function void patch_slot_seen(longint c, bit ev_ready);
+      if (!spawn_maybe || c != spawn_maybe_slot) return;
+      if (room_now < 3) fail(c, "test setup: too little FIFO room to tell a patch slot");
+      if (ev_ready) spawn_undo(c);
+      else spawn_kept();
+    endfunction
+
+    function void spawn_kept();
+      spawn_maybe = 0;
+      n_window_spawns++;
+    endfunction
+
+    function void spawn_undo(longint c);
+      int t = spawn_maybe_track;
+      spawn_maybe = 0;
+      if (!valid[t] || birth[t] != spawn_maybe_birth) begin
+        fail(c, "test setup: a spawn inside a SPAWN_OFF window was dropped before its patch slot");
+        return;
+      end
+      foreach (expected[i]) if (expected[i].data[1:0] == 0 && expected[i].birth == spawn_maybe_birth) begin
+        expected.delete(i);
+        break;
+      end
+      valid[t] = 0;
+      fifo_count--;
+      birth_serial--;
+      n_spawns--;
+      foreach (patch_slots[i]) if (patch_slots[i] == spawn_maybe_slot) begin
+        patch_slots.delete(i);
+        break;
+      end
+      note(c, $sformatf("spawn of track %0d not made, SPAWN_OFF already loaded", t));
     endfunction
 
     // INGRESS
@@ -421,8 +497,17 @@ package lupus_ref_pkg;
     // PHASE 1
     function void spawn(longint c);
       int t = -1;
+      int spawn_off;
       if (!slot_spawn) return;
+      spawn_off = spawn_off_of(slot.a);
+      if (spawn_off == 1) begin
+        slot_spawn = 0;
+        n_withheld++;
+        note(c, $sformatf("spawn at (%0d, %0d) withheld", slot.xl, slot.yl));
+        return;
+      end
       for (int i = n_tracks - 1; i >= 0; i--) if (!valid[i] && !pending[i]) t = i;
+      if (t < 0 && spawn_off == 2) fail(c, "test setup: table full for a corner inside a SPAWN_OFF window");
       if (t < 0) begin
         slot_spawn = 0;
         n_refused++;
@@ -445,6 +530,14 @@ package lupus_ref_pkg;
       n_spawns++;
       patch_slots.push_back(c + 4);
       push_reserved(c, report(0, t, px[t], py[t], slot.e), birth[t]);
+      if (spawn_off == 2) begin
+        if (warp_busy) fail(c, "test setup: warp in flight over a spawn inside a SPAWN_OFF window");
+        spawn_maybe = 1;
+        spawn_maybe_track = t;
+        spawn_maybe_birth = birth[t];
+        spawn_maybe_slot = c + 4;
+        n_window++;
+      end
     endfunction
 
     // PHASE 2
@@ -629,6 +722,10 @@ package lupus_ref_pkg;
         fail(c, $sformatf("unexpected report: %s", report_text(r)));
         foreach (drops[i]) $display("  drop report owed: %s", report_text(drops[i].data));
         return;
+      end
+      if (spawn_maybe && expected.size() > 0 && expected[0].birth == spawn_maybe_birth && expected[0].data[1:0] == 0) begin
+        if (expected[0].data == r) spawn_kept();
+        else spawn_undo(c);
       end
       if (expected.size() > 0 && expected[0].data == r) begin
         if (r[1:0] == 0) foreach (drops[i])
