@@ -29,7 +29,7 @@ module config_ring (
   logic        ring_reset_hold;
   logic        load_request;
   logic        load_ack;
-  logic [80:0] load_data;
+  logic [81:0] load_data;
   logic        status_request;
   logic        status_ack;
   logic [33:0] status_data;
@@ -84,10 +84,13 @@ module config_ring (
 
   // CONFIGURATION LOAD
 
-  // A load starts after every core reset and on every change of the write
-  // flag. The ring reset abandons a load in flight and re-arms the flag
-  // detector without loading. The first load after a core reset stays owed
-  // until one completes, so it waits for the ring reset to end.
+  // A load starts after every core reset and whenever the write flag differs
+  // from its value in the last loaded snapshot. The ring takes the flag into
+  // the snapshot with the words, so every write is either in the words that
+  // the core loads or differs from the flag that it keeps, and starts the next
+  // load. The ring reset abandons a load in flight and re-arms the detector on
+  // the flag's reset value without loading. The first load after a core reset
+  // stays owed until one completes, so it waits for the ring reset to end.
   logic load_first;
   logic flag_seen;
   logic load_start;
@@ -104,8 +107,10 @@ module config_ring (
       flag_seen <= write_flag_sync;
       cfg_loaded <= 1'b0;
     end else begin
-      if (ring_reset_sync || load_start) begin
+      if (ring_reset_sync) begin
         flag_seen <= write_flag_sync;
+      end else if (load_done) begin
+        flag_seen <= load_data[81];
       end
       if (load_start) begin
         load_request <= 1'b1;
@@ -121,7 +126,7 @@ module config_ring (
 
   always_ff @(posedge clk) begin
     if (!core_reset && load_done) begin
-      {cfg_spawn_off, cfg_enable, cfg_inactive, cfg_age1, cfg_age2, cfg_age3, cfg_origin_y, cfg_origin_x} <= load_data;
+      {cfg_spawn_off, cfg_enable, cfg_inactive, cfg_age1, cfg_age2, cfg_age3, cfg_origin_y, cfg_origin_x} <= load_data[80:0];
     end
   end
 
@@ -158,11 +163,13 @@ module config_ring (
 
   // STATUS COPY
 
-  // Four-phase handshake that never stops: the request rises while the
-  // acknowledge is low and falls while it is high. The held copy changes
-  // only between handshakes.
+  // Four-phase handshake that never stops for a core reset, so the ring sees
+  // the cleared counters and flags while the core is in reset: the request
+  // rises while the acknowledge is low and falls while it is high. Only the
+  // ring reset holds the request low, which starts the handshake from a known
+  // state at power-up. The held copy changes only between handshakes.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (ring_reset_sync) begin
       status_request <= 1'b0;
     end else begin
       status_request <= !status_ack_sync;

@@ -11,7 +11,7 @@ module ring_node (
   output logic        ring_reset_hold,  // ring reset towards the core
   input  logic        load_request,
   output logic        load_ack,
-  output logic [80:0] load_data,
+  output logic [81:0] load_data,  // the write flag and the words
   input  logic        status_request,
   output logic        status_ack,
   input  logic [33:0] status_data
@@ -170,7 +170,7 @@ module ring_node (
   always_ff @(posedge ring_clk) begin
     load_ack <= load_request_sync;
     if (load_request_sync && !load_ack) begin
-      load_data <= {spawn_off, enable, inactive, age1, age2, age3, origin_y, origin_x};
+      load_data <= {write_flag, spawn_off, enable, inactive, age1, age2, age3, origin_y, origin_x};
     end
   end
 
@@ -184,19 +184,14 @@ module ring_node (
     .q   (status_request_sync)
   );
 
+  // The ring reset returns every copy to 0, and the next copy shows the
+  // core's values again.
   always_ff @(posedge ring_clk) begin
     status_ack <= status_request_sync;
-    if (status_request_sync && !status_ack) begin
-      {stat_loaded, stat_refused, stat_outside} <= status_data[32:0];
-    end
-  end
-
-  // Unlike the other status copies, HELD goes back to 0 with the ring reset.
-  always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      stat_held <= 1'b0;
+      {stat_held, stat_loaded, stat_refused, stat_outside} <= 34'd0;
     end else if (status_request_sync && !status_ack) begin
-      stat_held <= status_data[33];
+      {stat_held, stat_loaded, stat_refused, stat_outside} <= status_data;
     end
   end
 
