@@ -13,6 +13,8 @@ set ring_to_core_held [get_cells {
   u_config_ring.cfg_age1*
   u_config_ring.cfg_inactive*
   u_config_ring.cfg_enable*
+  u_config_ring.cfg_spawn_off*
+  u_config_ring.flag_seen*
 }]
 
 # The write flag, the ring reset and both acknowledges enter the core through lupus_sync. Bound the
@@ -21,8 +23,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_t
 # A hold check between unrelated clocks has no meaning, and the first stage may go metastable anyway.
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_sync
 
-# The core loads its copy only after the synchronized acknowledge, and the ring holds the words
-# until the request falls. Bound the words like the synchronized bits so they settle in time.
+# The core loads its copy, and the write flag of the same snapshot into flag_seen, only after the
+# synchronized acknowledge, and the ring holds the snapshot until the request falls. Bound the
+# words like the synchronized bits so they settle in time.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_held
 # The words are stable while the core samples them, so no hold check applies across the clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_held
@@ -36,6 +39,7 @@ set core_to_ring_held [get_cells {
   u_config_ring.u_node.stat_loaded*
   u_config_ring.u_node.stat_outside*
   u_config_ring.u_node.stat_refused*
+  u_config_ring.u_node.stat_held*
 }]
 
 # Both requests enter the ring domain through lupus_sync. Bound the wire into the first stage.
