@@ -180,7 +180,8 @@ Report format
      - tick
 
 A spawn report carries the spawning event's tick, a move report the tick of the
-event that completed the 32, and a drop report the track's last tick.
+event that completed the 32, and a drop report the track's position and last tick as
+they stand after the drop cycle.
 
 Slots
 -----
@@ -200,7 +201,8 @@ is exactly one event per five cycles, 200 Mev/s at 1.0 GHz.
 
 While no warp is in flight, ``warp_ready`` is 1 in every second cycle from the end of
 the reset sequence on, because the port registers ``warp_valid`` before it can see an
-acceptance. It is 0 from a warp's acceptance until the cycle after that warp commits.
+acceptance. It is 0 from the cycle after a warp's acceptance to that warp's commit
+cycle ``c`` (see Warps), and 1 in ``c + 1``.
 The warp handshake is free of the slot phase.
 
 Surface
@@ -307,7 +309,8 @@ Scores
 An in-region enabled event whose check finds a track ``t`` within 8 (valid and
 armed) adds weights to ``t``'s nine scores in cycle ``T + 4``, when ``t`` is still
 valid then. Tracks are at least 17 apart, so at most one track is within 8. Let
-``dx = xl - round(px)`` and ``dy = yl - round(py)``. The score of shift ``(sx, sy)``,
+``dx = xl - round(px)`` and ``dy = yl - round(py)``, where ``(px, py)`` is the position
+that the check in ``T`` read. The score of shift ``(sx, sy)``,
 each in -1 to 1, gains ``W[dx - sx + 8][dy - sy + 8]``, or nothing when an index
 lies outside 0 to 15. Scores saturate at 1023. The same add sets the track's last
 tick to ``e`` and increments its count.
@@ -317,7 +320,8 @@ with the highest score. A tie goes to the centre ``(0, 0)`` when it is among the
 highest, else to the first highest in raster order (``sy`` from -1, then ``sx`` from
 -1). The move clears the scores and the count. A move is cancelled when its track is
 dropped before ``T + 7``. The shift is added to the position held at ``T + 7``, so a
-warp that commits between the 32nd event and its move is applied before the move.
+warp that commits between the 32nd event and its move is applied before the move. The
+moved position saturates to -256 to 255.9375, as a warp's does.
 
 Spawns
 ~~~~~~
@@ -402,22 +406,24 @@ port carries at most one report every two cycles, well above the report rate.
 
 Spawn and move reports leave in the order of their push cycles. A drop report can be
 delayed by backpressure, so its place among other reports is free, except that it
-always leaves before the spawn report of a track that reuses its index.
+always leaves after its own track's spawn and move reports and before the spawn report
+of a track that reuses its index.
 
 Configuration ring
 ------------------
 
 The ring is a daisy chain of ten instances on ``ring_clk``. A frame is four bytes on
 four consecutive cycles with ``ring_in_valid`` at 1: hop count, command, data low,
-data high. A cycle with ``ring_in_valid`` at 0 ends any partial frame. Each instance
+data high. A fifth consecutive byte starts the next frame, and a cycle with
+``ring_in_valid`` at 0 ends any partial frame. Each instance
 passes every byte on two ``ring_clk`` cycles later, with the hop count decremented
 (0 becomes 255). A frame that arrives with hop count 0 is this instance's own.
 
 The command byte holds read (bit 7 is 1) or write (bit 7 is 0) and the register
 address in bits 6 to 0. A write takes the two data bytes as the new register value
-when the frame's last byte arrives. A read replaces the two data bytes on their way
-out with the register value. Unused bits read as 0, and unknown addresses read as 0
-and ignore writes.
+when the frame's last byte arrives. A read replaces each data byte on its way out
+with the matching byte of the register value, also in a frame that is cut short.
+Unused bits read as 0, and unknown addresses read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -476,13 +482,18 @@ and ignore writes.
      - ``STAT_FLAGS``
      - 1:0
      - 0
-     - bit 0: 1 once the core holds a configuration, bit 1: ``HELD``, read only
+     - bit 0: 1 once the core holds a configuration, 0 from a core reset until its
+       first load, bit 1: ``HELD``, read only
 
 The core works on its own copy of registers 0x00 to 0x06. It loads the copy by a
 request and acknowledge handshake after its own reset and after every ring write to
 those registers. The load crosses between unrelated clocks, so its cycle is not
-fixed: it takes effect within 100 ``clk`` cycles after the write's last byte, and an
-event accepted in that window may use either value. A ring write during core traffic
+fixed: it takes effect within 100 ``clk`` cycles after the write's last byte and
+changes the whole copy in one cycle, so the core may see either value in that window.
+The event accepted in cycle ``a`` reads ``ORIGIN_X``, ``ORIGIN_Y`` and
+``CONTROL.enable`` in ``a + 1``, and the patch of a spawn reads ``AGE_3``, ``AGE_2``
+and ``AGE_1`` in ``T + 8``. The inactivity drops in phase 3 of a slot read
+``INACTIVE`` in phase 1 of that slot. A ring write during core traffic
 is otherwise harmless. A testbench that needs one value waits 100 cycles.
 
 The status registers are copied back to the ring domain the same way, continuously,
@@ -514,8 +525,9 @@ The copy holds the old value up to cycle ``w`` and the new one from cycle ``w + 
 The spawn decision of the event accepted in cycle ``a`` reads the copy in the event's
 spawn cycle ``T + 1 = a + 21``, so an event accepted before ``w - 20`` sees the old value.
 Events accepted from cycle ``w - 20`` to cycle ``w + 100`` may see either value, and every
-event accepted after ``w + 100`` sees the new one. The window is that of the other
-registers, extended back by the 20 cycles from acceptance to check. With the nominal
+event accepted after ``w + 100`` sees the new one. The window is that of ``ORIGIN_X``,
+``ORIGIN_Y`` and ``CONTROL.enable``, extended back by the 20 cycles from acceptance
+to check. With the nominal
 clocks the load takes 43 cycles (four ``ring_clk`` cycles and three ``clk`` cycles after
 the byte is sampled), or 63 when it waits for the load of the frame just before, which
 leaves room for synchronizers that resolve late.
@@ -532,10 +544,13 @@ by the reset. So no port accepts a transfer while the logic behind it is in rese
 The reset clears the surface (by the clear sweep of 256 cycles after release), the
 tracks, the FIFO (reports in it are lost and ``trk_valid`` falls), the status
 counters and ``HELD``, and the core then loads its configuration from the ring.
-``ev_ready`` and ``warp_ready`` rise when both are done. The ring keeps its registers.
+``ev_ready`` and ``warp_ready`` rise when both are done, and the first ``warp_ready``
+comes from three cycles before the first ``ev_ready`` to one cycle after it. The ring
+keeps its registers.
 
-``ring_rst_n`` is sampled like the ring's data, so a frame whose first byte arrives
-in the first cycle after the reset ends is taken. A ring reset alone returns the ring
+``ring_rst_n`` is sampled like the ring's data, so a byte that arrives while
+``ring_rst_n`` is low is not passed on, and a frame whose first byte arrives in the
+first cycle after the reset ends is taken. A ring reset alone returns the ring
 registers to their reset values and ends any partial frame. The core keeps running
 on its copy until the ring writes it again. It does not load the reset values.
 
