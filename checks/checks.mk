@@ -15,7 +15,8 @@ CHECK_DEF ?= $(CHECK_FINAL_DEF)
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/pnr/2_scan_swap.def
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.csv
 CHECK_SLICES ?= $(BUILD)/pnr/slices.csv
-CHECK_SDC ?= constraints/func.sdc
+# The functional SDC of the configuration whose database the hand-off views describe.
+CHECK_SDC ?= $(firstword $(VIEW_SDC_func))
 
 # The clock checks read the routed layout with its parasitics once it exists, the tree's before.
 CHECK_CTS_DEF ?= $(BUILD)/pnr/7_cts.def

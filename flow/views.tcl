@@ -16,7 +16,9 @@ read_db $pnr_dir/final.odb
 # The model's SDC has no set_driving_cell, which would count the port
 # driver into every arc of the model.
 set ::clock_tree_built 1
-read_sdc $view_dir/sdc/func.sdc
+foreach sdc $::env(VIEW_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -18,7 +18,9 @@ link_design lupus_eft
 read_spef $view_dir/lupus_eft_$corner.spef
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+foreach sdc $::env(VIEW_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # REFERENCE PINS
