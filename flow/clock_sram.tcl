@@ -277,6 +277,37 @@ proc tap_of {sinks} {
   return [list $home [[[$driver getInst] findITerm A] getNet]]
 }
 
+# The placer may put one of a branch's ungated registers far from the others
+# (bank 1's enable register stood 150 um from its address registers), and a
+# single chain at their centre then drove it through a wire whose slew broke
+# the clock limit at TT. Registers more than 40 um from every other one of
+# the group get a chain of their own, with the same stages, at their centre.
+proc location_groups {iterms limit} {
+  set groups {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set merged [list $iterm]
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        lassign [[$other getInst] getLocation] other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        set merged [concat $merged $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list $merged]]
+  }
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
 proc build_chain {name stages} {
   global branches sram_match_buffer block
   lassign [dict get $branches $name] sram_pin gates flops registers branch_net
@@ -288,19 +319,28 @@ proc build_chain {name stages} {
       odb::dbNet_destroy $net
     }
   }
-  lassign [centre_of $flops] x y
-  set net $branch_net
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [new_buffer $sram_match_buffer ${prefix}_$stage $x [expr {$y + $stage * round(0.27 * $::dbu)}]]
-    [$buffer findITerm A] connect $net
-    set net [new_net ${prefix}_net_$stage CLOCK]
-    [$buffer findITerm Y] connect $net
-  }
-  foreach sink $flops {
-    if {[$sink getNet] ne "NULL"} {
-      $sink disconnect
+  set groups [location_groups $flops [expr {round(40 * $::dbu)}]]
+  set index 0
+  foreach group $groups {
+    set chain [expr {$index == 0 ? $prefix : "${prefix}_group$index"}]
+    lassign [centre_of $group] x y
+    set net $branch_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [new_buffer $sram_match_buffer ${chain}_$stage $x [expr {$y + $stage * round(0.27 * $::dbu)}]]
+      [$buffer findITerm A] connect $net
+      set net [new_net ${chain}_net_$stage CLOCK]
+      [$buffer findITerm Y] connect $net
     }
-    $sink connect $net
+    foreach sink $group {
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $net
+    }
+    incr index
+  }
+  if {[llength $groups] > 1} {
+    puts [format "CTS SRAM branch %s: %d ungated registers in %d chains" $name [llength $flops] [llength $groups]]
   }
 }
 
