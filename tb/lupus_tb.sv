@@ -333,8 +333,9 @@ module lupus_tb;
   int     ring_frames_taken = 0;
   longint ring_last_write = 0;
   bit [7:0] ring_expect_care [4];
-  // A STAT_FLAGS read in the first frame after a ring reset may catch the status
-  // copy, so its HELD bit is counted instead of compared.
+  // A STAT_FLAGS read in the first frame after a ring reset may catch the first status
+  // copy. The reset clears both bits of the ring's copy and the copy brings both back, so
+  // they must read 0 or the core's flags together, and the zeros are counted.
   bit     held_wake = 0;
   int     held_reads = 0;
   int     held_zeros = 0;
@@ -367,7 +368,10 @@ module lupus_tb;
                        ring_expect_valid[slot_out], ring_expect_data[slot_out]));
       if (ring_out_valid && !ring_expect_care[slot_out][1]) begin
         held_reads++;
-        if (!ring_out_data[1]) held_zeros++;
+        if (ring_out_data[1:0] == 2'b00) held_zeros++;
+        else if (ring_out_data[1:0] != ring_expect_data[slot_out][1:0])
+          fail($sformatf("STAT_FLAGS reads %0d%0d right after a ring reset, expected 00 or %0d%0d", ring_out_data[1],
+                         ring_out_data[0], ring_expect_data[slot_out][1], ring_expect_data[slot_out][0]));
       end
     end
 
@@ -390,7 +394,7 @@ module lupus_tb;
           2: begin
             ring_low = in_data;
             if (ring_hop == 0 && ring_command[7]) out_byte = register_value(ring_command[6:0]) & 8'hFF;
-            if (ring_hop == 0 && ring_command == 8'h92 && held_wake) care = 8'hFD;
+            if (ring_hop == 0 && ring_command == 8'h92 && held_wake) care = 8'hFC;
           end
           default: begin
             if (ring_hop == 0 && ring_command[7]) begin
@@ -1352,8 +1356,8 @@ module lupus_tb;
       held_wake = 0;
       ring_expect('h12, 3);
     end
-    $display("lupus_tb: HELD read 0 in %0d of %0d frames right after a ring reset", held_zeros, held_reads);
-    if (held_reads != 6 || held_zeros < 5) fail("HELD kept by the ring over a ring reset");
+    $display("lupus_tb: STAT_FLAGS read 0 in %0d of %0d frames right after a ring reset", held_zeros, held_reads);
+    if (held_reads != 6 || held_zeros < 5) fail("STAT_FLAGS kept by the ring over a ring reset");
 
     // SPAWN_OFF kept by the core over a ring reset alone, and gone after the next core reset
     ring_write(6, 3);
