@@ -62,9 +62,11 @@ module lupus_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  real    ring_half_ns = 5.0;           // changed by the write bursts of the ring run
+
   initial begin
     #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(ring_half_ns) ring_clk = ~ring_clk;
   end
 
   // RUN STATE
@@ -333,6 +335,8 @@ module lupus_tb;
   int     ring_frames_taken = 0;
   longint ring_last_write = 0;
   bit [7:0] ring_expect_care [4];
+  bit [1:0] ring_read_byte [4];         // 1, 2: low, high data byte of an own read
+  int     ring_read_port = 0;           // the value that the instance returned
   // A STAT_FLAGS read in the first frame after a ring reset may catch the first status
   // copy. The reset clears both bits of the ring's copy and the copy brings both back, so
   // they must read 0 or the core's flags together, and the zeros are counted.
@@ -373,6 +377,8 @@ module lupus_tb;
           fail($sformatf("STAT_FLAGS reads %0d%0d right after a ring reset, expected 00 or %0d%0d", ring_out_data[1],
                          ring_out_data[0], ring_expect_data[slot_out][1], ring_expect_data[slot_out][0]));
       end
+      if (ring_read_byte[slot_out] == 1) ring_read_port[7:0] = ring_out_data;
+      if (ring_read_byte[slot_out] == 2) ring_read_port[15:8] = ring_out_data;
     end
 
     if (!ring_rst_n) begin
@@ -382,6 +388,7 @@ module lupus_tb;
     end else begin
       out_byte = in_data;
       care = 8'hFF;
+      ring_read_byte[slot_in] = 0;
       if (!in_valid) begin
         ring_position = 0;
       end else begin
@@ -393,13 +400,17 @@ module lupus_tb;
           1: ring_command = in_data;
           2: begin
             ring_low = in_data;
-            if (ring_hop == 0 && ring_command[7]) out_byte = register_value(ring_command[6:0]) & 8'hFF;
+            if (ring_hop == 0 && ring_command[7]) begin
+              out_byte = register_value(ring_command[6:0]) & 8'hFF;
+              ring_read_byte[slot_in] = 1;
+            end
             if (ring_hop == 0 && ring_command == 8'h92 && held_wake) care = 8'hFC;
           end
           default: begin
             if (ring_hop == 0 && ring_command[7]) begin
               ring_read_value = register_value(ring_command[6:0]);
               out_byte = ring_read_value >> 8;
+              ring_read_byte[slot_in] = 2;
             end
             if (ring_hop == 0 && !ring_command[7] && ring_command[6:0] <= 6) begin
               ring_reg[ring_command[6:0]] = {in_data, ring_low} & REG_MASK[ring_command[6:0]];
@@ -425,6 +436,14 @@ module lupus_tb;
     #1.0;
     ring_in_valid = valid;
     ring_in_data = valid ? data : 8'(rnd());
+  endtask
+
+  // four bytes with no gap after them
+  task automatic ring_frame_bytes(bit [7:0] hop, bit [7:0] command, bit [15:0] value);
+    ring_byte(1, hop);
+    ring_byte(1, command);
+    ring_byte(1, value[7:0]);
+    ring_byte(1, value[15:8]);
   endtask
 
   task automatic ring_frame(bit [7:0] hop, bit [7:0] command, bit [15:0] value, int bytes = 4);
@@ -1568,6 +1587,115 @@ module lupus_tb;
       fail("test setup: a corner at the ends of the SPAWN_OFF window was no spawn candidate");
   endtask
 
+  // WRITE BURSTS
+  // Every ORIGIN_X written here lies in 200 to 263 and every ORIGIN_Y in 100 to 227. Two
+  // events just outside each side of the region as last written then leave exactly one of
+  // each pair inside it for any other origin in those ranges, and none of the four is
+  // counted with the core disabled, so a stale origin or enable leaves STAT_OUTSIDE short.
+  localparam int BURST_LO [2] = '{200, 100};
+  localparam int BURST_HI [2] = '{263, 227};
+
+  // A run of writes whose last one goes to last (0x00, 0x01 or 0x06), and four events from
+  // the first phase-0 cycle at or after w + 100 on. The last origin differs from every value
+  // that its register held since the previous run, and a last CONTROL of 1 follows a 0.
+  longint burst_first;                  // earliest and latest first check event, from w
+  longint burst_latest;
+
+  task automatic write_burst(int writes, int spacing, int last);
+    int addresses [$];
+    int values [$];
+    int used [2][$];
+    longint w, p;
+
+    foreach (used[r]) used[r].push_back(ring_reg[r]);
+    for (int i = 0; i < writes; i++) begin
+      int a = (i == writes - 1) ? last : (last == 6 && i == writes - 2) ? 6 : pick(0, 6);
+      int v;
+      case (a)
+        0, 1: begin
+          bit fresh;
+          do begin
+            v = pick(BURST_LO[a], BURST_HI[a]);
+            fresh = 1;
+            foreach (used[a][k]) if (used[a][k] == v) fresh = 0;
+          end while (i == writes - 1 && !fresh);
+          used[a].push_back(v);
+        end
+        6: v = (i == writes - 2 && last == 6) ? 0 : 1;
+        default: v = ring_reg[a];
+      endcase
+      addresses.push_back(a);
+      values.push_back(v);
+    end
+
+    // frames, and a read or another instance's frame between them for spacing 2
+    foreach (addresses[i]) begin
+      if (i > 0 && spacing == 1) ring_byte(0, 0);
+      if (i > 0 && spacing == 2) begin
+        if ((i + writes) % 2) ring_frame_bytes(0, 8'h80 | 8'(pick(0, 6)), 16'(rnd()));
+        else ring_frame_bytes(8'(pick(1, 9)), 8'(pick(0, 6)), 16'(rnd()));
+      end
+      ring_frame_bytes(0, 8'(addresses[i]), 16'(values[i]));
+    end
+    ring_byte(0, 0);
+
+    w = ring_last_write;
+    p = next_phase0(w + 100);
+    goto_cycle(p - 3);
+    load_core_config();
+    ev_sensor(org_x - 1, org_y + 128, 1, sensor_us++);
+    ev_sensor(org_x + 128, org_y + 128, 0, sensor_us++);
+    ev_sensor(org_x + 63, org_y - 1, 1, sensor_us++);
+    ev_sensor(org_x + 63, org_y + 256, 0, sensor_us++);
+    goto_cycle(p + 1);
+    if (last_accept != p) fail($sformatf("test setup: burst check event accepted at w + %0d, not at w + %0d",
+                                         last_accept - w, p - w));
+    if (p - w < burst_first) burst_first = p - w;
+    if (p - w > burst_latest) burst_latest = p - w;
+    drain_stream();
+  endtask
+
+  // Runs of one to nine writes back to back, one idle cycle apart, and with a frame between
+  // them, at three ring_clk periods. Off the nominal period the runs with a frame between
+  // are left out, since they add time and no new timing. One read of STAT_OUTSIDE checks
+  // each group of nine runs.
+  task automatic write_bursts();
+    real halves [3] = '{5.0, 4.75, 5.25};
+    int order [3] = '{0, 1, 6};
+    string spacing_text [3] = '{"back to back", "one idle cycle apart", "with a frame between"};
+    int group = 0;
+    int got;
+
+    ring_write(0, 231);
+    ring_write(1, 163);
+    foreach (halves[h]) begin
+      ring_half_ns = halves[h];
+      for (int spacing = 0; spacing < 3; spacing++) begin
+        if (h > 0 && spacing == 2) continue;
+        burst_first = 1000;
+        burst_latest = 0;
+        for (int n = 1; n <= 9; n++) begin
+          int last = order[(n + group) % 3];
+          if (n == 1 && last == 6) last = group % 2;
+          write_burst(n, spacing, last);
+        end
+        $display("lupus_tb: runs of 1 to 9 writes %s, ring_clk %0.1f ns, first check events at w + %0d to w + %0d",
+                 spacing_text[spacing], 2.0 * halves[h], burst_first, burst_latest);
+        settle(250);
+        ring_read('h10, got);
+
+        // The model takes the count read, so that the next group is judged on its own.
+        if (ring_read_port != model.stat_outside) begin
+          fail($sformatf("runs of 1 to 9 writes %s, ring_clk %0.1f ns: STAT_OUTSIDE reads %0d, expected %0d, so a last write was not in use by w + 100",
+                         spacing_text[spacing], 2.0 * halves[h], ring_read_port, model.stat_outside));
+          model.stat_outside = ring_read_port;
+        end
+        group++;
+      end
+    end
+    ring_half_ns = 5.0;
+  endtask
+
   // RING
   task automatic test_ring();
     int values [7] = '{16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h8000, 16'h7FFF, 16'h1234, 16'hFFFE};
@@ -1674,6 +1802,8 @@ module lupus_tb;
     align_slots(101);
     window_write(1, '{101});
     window_write(0, '{101});
+
+    write_bursts();
   endtask
 
   // SURFACE
