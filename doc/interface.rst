@@ -496,8 +496,10 @@ and ``AGE_1`` in ``T + 8``. The inactivity drops in phase 3 of a slot read
 ``INACTIVE`` in phase 1 of that slot. A ring write during core traffic
 is otherwise harmless. A testbench that needs one value waits 100 cycles.
 
-The status registers are copied back to the ring domain the same way, continuously,
-so a read returns a value at most 20 ``ring_clk`` cycles old.
+The status registers are copied back to the ring domain the same way, continuously and
+also while the core is in reset, so a read returns a value at most 20 ``ring_clk`` cycles
+old. A ring reset returns the ring's copies to 0, and the next copy shows the core's values
+again.
 
 From release 1.2 on, ``STAT_FLAGS`` bit 1 is the flag ``HELD``. It is 1 once a phase-0
 cycle has had ``ev_valid`` at 1 and ``ev_ready`` at 0 in a slot that is not a patch
@@ -505,9 +507,8 @@ slot, after the first ``ev_ready`` since the last core reset. These are the slot
 the report FIFO condition of the slot rule refuses (see Slots). The flag is stated from
 the ports because a testbench can then predict it wherever it observes ``ev_ready``.
 Only the core reset clears the core's flag. The flag reaches the ring by the same copy
-as the other status registers, within the same 20 ``ring_clk`` cycles. A ring reset
-returns the ring's copy to 0, and the next copy shows the core's flag again. Bits 15 to
-2 read 0, and so does bit 1 in release 1.1.
+as the other status registers, within the same 20 ``ring_clk`` cycles. Bits 15 to 2
+read 0, and so does bit 1 in release 1.1.
 
 From release 1.4 on, ``CONTROL`` bit 1 is ``SPAWN_OFF``, which stops new tracks while the
 camera turns fast. While the core's copy of the bit is 1, an in-region enabled corner

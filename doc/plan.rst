@@ -146,16 +146,27 @@ are registered, so each instance passes a byte on after two ``ring_clk`` cycles.
 
 The core's configuration copy is loaded by a four-phase request and acknowledge
 handshake through ``lupus_sync``. A ring write to 0x00 to 0x06 toggles a write flag,
-which is synchronized into ``clk``. An edge of the flag, or the end of a core reset,
-raises the request. The ring side holds a snapshot of the registers and raises the
+which is synchronized into ``clk``. The end of a core reset raises the request, and so
+does a synchronized flag that differs from the flag of the last loaded snapshot. The
+ring side takes a snapshot of the registers with the write flag and raises the
 acknowledge, and the core copies the snapshot, which has been stable for the two
-synchronizer cycles. The worst case is a write just after a snapshot, which waits for
-the running handshake to finish. Two crossings into ``ring_clk`` of up to 30 ns and
-three into ``clk`` of up to 3 ns come to about 70 ns with the registers, inside the
-100 cycles that the interface allows. The ring reset reaches the core through its
-own ``lupus_sync``, and while it is asserted the core re-arms its edge detector from
-the flag's current value without loading. The status counters go the other way by the same handshake,
-repeated continuously.
+synchronizer cycles, and keeps its flag. A write that lands after a snapshot leaves the
+kept flag different from the ring's and starts the next load. The handshake is idle
+again three ``ring_clk`` cycles and a few ``clk`` cycles after a snapshot, within the
+four cycles of a frame, so no second write can turn the flag back before that load
+starts. A flag copied when a load started would count a write between the start and the
+snapshot as not loaded, and the next write would turn the flag back to the copy and
+start no load. The worst case is a write just after a snapshot, which waits for the
+running handshake to finish. Two crossings into ``ring_clk`` of up to 30 ns and three
+into ``clk`` of up to 3 ns come to about 70 ns with the registers, inside the 100
+cycles that the interface allows. The ring reset reaches the core through its own
+``lupus_sync``, and while it is asserted the core abandons a load in flight and re-arms
+its detector from the flag's reset value without loading.
+
+The status words go the other way by the same handshake, repeated continuously. Only
+the ring reset stops it, so during a core reset the ring copies the cleared counters and
+flags. The ring reset clears the ring's copies, which also gives them a value at
+power-up.
 
 Test
 ----

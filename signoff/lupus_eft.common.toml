@@ -81,12 +81,12 @@ reason = "the load and status requests are levels that enter the ring domain thr
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.u_node.load_data*"]
-reason = "the ring holds the configuration words from the synchronized request until it falls, and the core loads them only behind the synchronized acknowledge"
+reason = "the ring holds the configuration words and the write flag from the synchronized request until it falls, and the core loads the words and keeps the flag only behind the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_ring.status_data*"]
-reason = "the core holds the status words between handshakes, and the ring copies them only behind the synchronized request"
+reason = "the core holds the status words between handshakes, and the ring copies them only behind the synchronized request. The handshake runs through a core reset and stops only for the ring reset, which clears the copies"
 
 # STRUCTURE
 [[allow]]
