@@ -257,16 +257,14 @@ floorplan followed the formula up to release 1.2.
 Since release 1.3 the outline is fixed at that of releases 1.1 and 1.2, because ten
 instances of the macro are placed in the chip: a die of 535.68 x 133.92 um and a core of
 531.36 x 129.60 um (480 rows, 68,864.3 um²). The starting utilization is now derived from
-the netlist instead of setting the die. The patched RTL gives ``A_cell`` = 12,797.5 um²
-after scan replacement, 161.2 um² more than the 12,636.3 um² of release 1.1, so
+the netlist instead of setting the die. The RTL of release 1.5 gives ``A_cell`` =
+12,656.5 um² after scan replacement, so
 
-``(12,797.5 + 23,900.1) / 68,864.3 = 53.29%``.
+``(12,656.5 + 23,900.1) / 68,864.3 = 53.08%``.
 
-The 720 spare cells (91.0 um², see "Spare cells") are placed after the first global
-placement and are not in this figure. Counted in, they give 53.42%. Both lie inside
-the floorplan check (53.0 ± 0.5%) and the own utilization check (53.0 ± 1.0%). The
-formula would have given 481 rows for the patched netlist, since release 1.1 had only
-about 37 um² in hand before the core gained a row.
+The 735 spare cells (92.9 um², see "Spare cells") are placed after the first global
+placement and are not in this figure. Counted in, they give 53.22%. Both lie inside
+the floorplan check (53.0 ± 0.5%) and the own utilization check (53.0 ± 1.0%).
 
 The bank row takes 84 um of the height, which leaves about 38 um for the two bands,
 split 14 to 26. The split follows the wiring. The south band carries four 144-bit
@@ -471,28 +469,28 @@ but in one cluster beside the hub's score slices, whose flops stand 8.2 um away.
 10 um between the 30 um cover and the 40 um aim leave room for that and for the moves
 of legalization, repair and the tree.
 
-The cover gives 48 clusters:
+On the placement of release 1.5 the cover gives 49 clusters:
 
 ==============  ========  =====
 Region          Clusters  Cells
 ==============  ========  =====
 channel 0-1     3         45
 channel 2-3     4         60
-channel 4-5     3         45
+channel 4-5     4         60
 channel 6-7     3         45
 hub             11        165
 north band      8         120
 south band      16        240
 west strip      0         0
-total           48        720
+total           49        735
 ==============  ========  =====
 
 The west strip needs none, since its registers are within reach of the bands'
-clusters. By master that is 96 ``SDFHx1``, INV, NAND2 and NOR2, and 48 of each other
+clusters. By master that is 98 ``SDFHx1``, INV, NAND2 and NOR2, and 49 of each other
 kind, tie cells included.
 
-Budget. The 720 spare cells are 0.75% of the 95,602 placed cells after placement,
-against 1%, and take 91.0 um². The starting utilization with them is 53.42% (see
+Budget. The 735 spare cells are 0.79% of the 93,574 placed cells after placement,
+against 1%, and take 92.9 um². The starting utilization with them is 53.22% (see
 "Floorplan").
 
 Connections. Spare gates and tie cells are ``dont_touch``, so repair and buffering
