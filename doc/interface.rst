@@ -529,8 +529,10 @@ Events accepted from cycle ``w - 20`` to cycle ``w + 100`` may see either value,
 event accepted after ``w + 100`` sees the new one. The window is that of ``ORIGIN_X``,
 ``ORIGIN_Y`` and ``CONTROL.enable``, extended back by the 20 cycles from acceptance
 to check. With the nominal
-clocks the load takes 43 cycles (four ``ring_clk`` cycles and three ``clk`` cycles after
-the byte is sampled), or 63 when it waits for the load of the frame just before, which
+clocks the load takes 43 or 44 cycles (four ``ring_clk`` cycles and three or four ``clk``
+cycles after the byte is sampled). A write that lands while the load of an earlier one
+runs waits for it, so the load of the last of several writes takes up to 63 cycles when
+their frames follow back to back and up to 73 when they are one idle cycle apart. That
 leaves room for synchronizers that resolve late.
 
 Resets
