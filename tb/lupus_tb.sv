@@ -497,6 +497,37 @@ module lupus_tb;
     if (got != value) fail($sformatf("ring register %02h reads %04h, expected %04h", address, got, value));
   endtask
 
+  // STATUS READS IN A CORE RESET
+  localparam string STATUS_NAME [3] = '{"STAT_OUTSIDE", "STAT_REFUSED", "STAT_FLAGS"};
+
+  task automatic status_zero(int address, string when);
+    if (ring_read_port != 0)
+      fail($sformatf("%s reads %04h %s, expected 0", STATUS_NAME[address - 'h10], ring_read_port, when));
+  endtask
+
+  task automatic read_status_zero(string when);
+    int got;
+    for (int a = 'h10; a <= 'h12; a++) begin
+      ring_read(a, got);
+      status_zero(a, when);
+    end
+  endtask
+
+  // A read in the first frame after a ring reset, before any status copy can land.
+  task automatic wake_status_zero(int address, string when);
+    ring_reset_frame(8'h80 | 8'(address), 16'(rnd()));
+    repeat (3) ring_byte(0, 0);
+    status_zero(address, when);
+  endtask
+
+  // Power-up with rst_n held low: the ring reset has cleared every status copy, and the
+  // copies that follow bring the core's cleared counters and flags.
+  task automatic power_up_status();
+    wake_status_zero('h10, "in the first frame after the power-up ring reset");
+    repeat (30) @(posedge ring_clk);
+    read_status_zero("30 ring_clk cycles after the power-up ring reset");
+  endtask
+
   // CYCLE CONTROL
   // A warp may be taken a cycle late because warp_ready is high only every
   // second cycle, so a target already passed is not an error.
@@ -1305,6 +1336,41 @@ module lupus_tb;
     end
   endtask
 
+  // Status reads while rst_n is held low, with three events counted in STAT_OUTSIDE before
+  // each reset. The status copy repeats every six ring_clk cycles, and the resets start in
+  // phases 0, 1 and 3 of it, so that a copy in flight at the reset cannot hide a stale one.
+  task automatic status_in_core_reset();
+    int phases [3] = '{0, 1, 3};
+
+    foreach (phases[k]) begin
+      for (int i = 0; i < 3; i++) ev_sensor(700, 20 + i, 1, sensor_us++);
+      quiesce();
+      settle(250);
+      while (ring_cycle % 6 != phases[k]) @(posedge ring_clk);
+      #1.0;
+      rst_n = 0;
+      if (k == 1) begin
+        // both resets together, as at power-up
+        ring_rst_n = 0;
+        repeat (40) @(posedge ring_clk);
+        wake_status_zero('h10, "in the first frame after both resets together");
+        repeat (30) @(posedge ring_clk);
+        read_status_zero("30 ring_clk cycles after both resets together");
+      end else begin
+        repeat (40) @(posedge ring_clk);
+        read_status_zero("40 ring_clk cycles into a core reset");
+      end
+      if (k == 0) begin
+        for (int a = 'h10; a <= 'h12; a++) wake_status_zero(a, "in the first frame after a ring reset inside a core reset");
+        repeat (30) @(posedge ring_clk);
+        read_status_zero("30 ring_clk cycles after a ring reset inside a core reset");
+      end
+      settle(1);
+      rst_n = 1;
+      wait_core_ready();
+    end
+  endtask
+
   task automatic test_resets();
     longint p0;
     int spawns;
@@ -1377,6 +1443,13 @@ module lupus_tb;
     end
     $display("lupus_tb: STAT_FLAGS read 0 in %0d of %0d frames right after a ring reset", held_zeros, held_reads);
     if (held_reads != 6 || held_zeros < 5) fail("STAT_FLAGS kept by the ring over a ring reset");
+
+    // status reads in a held core reset, with all three registers non-zero before the first
+    for (int i = 0; i < model.n_tracks + 2; i++) corner_recipe(10 + 22 * (i % 5), 10 + 22 * (i / 5), 1, 0);
+    quiesce();
+    if (model.stat_refused == 0 || !model.stat_held) fail("test setup: STAT_REFUSED or HELD was 0 before the core reset");
+    status_in_core_reset();
+    ring_expect('h12, 1);
 
     // SPAWN_OFF kept by the core over a ring reset alone, and gone after the next core reset
     ring_write(6, 3);
@@ -2645,6 +2718,7 @@ module lupus_tb;
 
     // power-up: both resets together
     #25.0;
+    if (test_name == "resets") power_up_status();
     ring_rst_n = 1;
     #30.0;
     @(posedge clk);
