@@ -103,3 +103,34 @@ fails = "bench"
 patch = "tests/faults/corner_outer_complement_max_wide.patch"
 fails = "bench"
 release = true
+
+# CONTROL.SPAWN_OFF: each broken copy must fail the bench.
+[[fault]]
+patch = "tests/faults/spawn_off_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spawn_off_not_loaded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spawn_off_ring_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/spawn_off_late.patch"
+fails = "bench"
+
+# The configuration ring's load and status copy as they were before release 1.5: each must
+# fail the bench.
+[[fault]]
+patch = "tests/faults/load_flag_at_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_copy_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_copy_no_ring_clear.patch"
+fails = "bench"
