@@ -426,7 +426,9 @@ runs of release 1.4 (signoff-release-14 and signoff-record-14) and of the furthe
 seeds 1 to 4 on both configurations was worked through. Most got a testbench case that
 kills them (``runs/bench-cases.rst``). The ones below change no output under any input that
 "Lupus-EFT interface" allows, so they stand as equivalent mutants. The number is the one
-that the draw gives, and the same change drawn in both configurations is listed once.
+that the draw gives, and the same change drawn in both configurations is listed once. The
+whole runs of release 1.5 (signoff-record-15) drew the RTL of 1.5 and left the same three
+survivors, 7, 9 and 104 (M1 to M3).
 
 .. list-table::
    :header-rows: 1
