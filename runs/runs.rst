@@ -7,9 +7,9 @@ Area is the standard cells, taps included from placement on, plus the 23,900 um2
 Each run has its own record in this folder.
 
 ``runs/signoff.csv`` holds the figures that sign-off's record check compares against. The
-rows of ``lupus_eft`` come from signoff-record-13 (release 1.3), which signoff-record-14
-wrote again unchanged. The rows of ``lupus_eft-eco`` come from signoff-record-14 (release
-1.4, the SPAWN_OFF change); until then they held release 1.2's figures of the HELD change.
+rows of ``lupus_eft`` come from signoff-record-15 (release 1.5). The rows of
+``lupus_eft-eco`` come from signoff-record-14 (release 1.4, the SPAWN_OFF change) and serve
+that configuration at commit 27f6ab3.
 
 .. list-table::
    :header-rows: 1
@@ -671,3 +671,70 @@ wrote again unchanged. The rows of ``lupus_eft-eco`` come from signoff-record-14
      - not read
      - 0
      - 37,967 (sign-off)
+   * - signoff-bench-a
+     - 63d0118
+     - ``signoff run --only design,bench`` on the repaired RTL: bench 15 of 16, the resets
+       run's ring reset expectation (``runs/config-ring.rst``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - route-ring-a
+     - 63d0118 (the RTL of release 1.5)
+     - final database and GDS, from an empty build
+     - +66.6 (flow)
+     - 0
+     - +4.7 (flow)
+     - 2.37% of gcells above 100%
+     - 0 (router markers)
+     - 37,989 (flow)
+   * - signoff-layout-a
+     - the build of route-ring-a
+     - ``signoff run --only`` the layout, timing and logic groups: clocks failed, slew
+       79.9 ps at TT on one pin; stopped before drc
+     - not read
+     - 0
+     - not read
+     - not read
+     - not run
+     - not read
+   * - route-ring-b
+     - dac3b7c (a second matched chain for far ungated registers)
+     - final database and GDS, from the tree stage
+     - +73.8 (flow)
+     - 0
+     - +4.5 (flow)
+     - 2.22% of gcells above 100%
+     - 0 (router markers)
+     - 37,997 (flow)
+   * - signoff-layout-b
+     - dac3b7c
+     - ``signoff run --only`` the same groups: 20 passed; own checks 10 of 10
+     - +81.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - not read
+     - 0
+     - 37,792 (sign-off)
+   * - signoff-record-15a
+     - 4134a15 (the build of route-ring-b)
+     - ``make signoff SIGNOFF_FLAGS=--record``: every group that ended passed; stopped by
+       the out-of-memory killer in the faults group (``runs/config-ring.rst``)
+     - +81.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - not read
+     - 0
+     - 37,792 (sign-off)
+   * - signoff-record-15
+     - 036860b (the build of route-ring-b)
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS (29 passed), faults 18 of 18, own checks 10 of 10, 92 minutes; wrote the rows of
+       ``lupus_eft`` in ``runs/signoff.csv``
+     - +81.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - not read
+     - 0
+     - 37,792 (sign-off)
