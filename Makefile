@@ -88,8 +88,9 @@ $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb ;
 
 # A missing final database or GDS is built by the flow; one that is there is taken as it is.
 $(STAMP_DIR)/$(notdir $(VIEW_DIR)).hash: FORCE | $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES))
-	@if [ -z "$(VIEW_PNR_DIR)" ] || [ -z "$(VIEW_MODES)" ] || [ -z "$(VIEW_SDC_func)" ]; then \
-	  echo "views: no layout folder, modes or func SDC from $(VIEW_CONFIG)"; exit 1; fi
+	@if [ -z "$(VIEW_PNR_DIR)" ] || [ -z "$(VIEW_MODES)" ] || [ -z "$(VIEW_SDC_func)" ] \
+	  $(foreach mode,$(VIEW_MODES),|| [ -z "$(VIEW_SDC_$(mode))" ]); then \
+	  echo "views: no layout folder, modes or SDC of every mode from $(VIEW_CONFIG)"; exit 1; fi
 	@mkdir -p $(@D)
 	@sha256sum $(VIEW_SOURCES) $(VIEW_SCRIPTS) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
