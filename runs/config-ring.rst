@@ -229,3 +229,51 @@ Runs
      - 036860b, the same build, nothing else running
      - ``make signoff SIGNOFF_FLAGS=--record``
      - SIGNOFF PASS, 29 passed: bench 16 of 16, gatesim 24 of 24, mutants 28 of 30 and 19 of 20 (survivors 7, 9 and 104), faults 18 of 18, drc, lvs, setup +81.2 ps, hold +3.7 ps, 97.34 mW; own checks 10 of 10; wrote the rows of lupus_eft in runs/signoff.csv; 92 minutes
+
+Sign-off excerpt
+----------------
+
+signoff-record-15, check summary and worst paths (``build/signoff-full/report.json``):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  structure    7 of 7 items passed, 116 s
+   PASS  placement    4 of 4 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 174 s
+   PASS  lvs          7 of 7 items passed, 901 s
+   PASS  crossings    8 of 8 items passed, 1026 s
+   PASS  coverage     3 of 3 items passed, 1116 s
+   PASS  electrical   13 of 13 items passed, 1345 s
+   PASS  parasitics   3 of 3 items passed, 1354 s
+   PASS  slack        36 of 36 items passed, 1361 s
+   PASS  corners      11 of 11 items passed, 1361 s
+   PASS  bench        16 of 16 items passed, 1537 s
+   PASS  macros       11 of 11 items passed, 1695 s
+   PASS  rtl          7 of 7 items passed, 2058 s
+   PASS  equiv        6 of 6 items passed, 2167 s
+   PASS  power        4 of 4 items passed, 2409 s
+   PASS  exceptions   3 of 3 items passed, 2611 s
+   PASS  constrained  19 of 19 items passed, 2612 s
+   PASS  clocks       16 of 16 items passed, 2612 s
+   PASS  sdc          23 of 23 items passed, 2613 s
+   PASS  gatesim      24 of 24 items passed, 3152 s
+   PASS  ir           2 of 2 items passed, 3184 s
+   PASS  routing      6 of 6 items passed, 3861 s
+   PASS  drc          3 of 3 items passed, 4085 s
+   PASS  mutants      2 of 2 items passed, 4348 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 1118 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lupus_eft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   setup/func/SS: 0.081201 ns (at least 0), u_update.warp.product_10_low[0]$_DFF_P_/QN to u_update.warp.sum_y_high[8]$_DFF_P_/D
+   hold/func/FF: 0.003736 ns (at least 0), scan_in[0] to u_bank_1.sram_write$_SDFF_PP1_/SI
+   setup/shift/SS: 0.77872 ns (at least 0), u_config_ring.u_node.load_data[33]$_DFFE_PP_/QN to u_config_ring.cfg_age3[14]$_DFFE_PP_/D
+   port_skew/func/SS/clk: 0.030331 ns (at most 0.05), u_update.warp.warp_data_q[66]$_DFF_P_/CLK at 0.3408, mean 0.3711; 0 of 195 port registers over
+   slew/func/TT: 27.489 ps (at most 60), u_sequencer.stage_y[3][3]$_DFFE_PP_/CLK; 0 of 15513 pins over
