@@ -7,7 +7,9 @@ a clean one with ``build/`` empty, so every stage runs again from synthesis on. 
 check compares the main figures with ``runs/signoff.csv``, which a record run
 (``SIGNOFF_FLAGS=--record``) wrote at an earlier commit of the same design and flow. The
 release commits of 1.1, 1.3 and 1.4 hold the record run's ``runs/signoff.csv`` and nothing
-else. Each run has its record in ``runs/``.
+else. Release 1.5's commit 784e1ed follows the record run's commit 036860b with that file,
+the documents of the release and a guard in the Makefile's views target (commit 15988db),
+which the release run ran. Each run has its record in ``runs/``.
 
 Commits
 -------
@@ -57,11 +59,12 @@ Commits
        ``5d36d014...0c408d`` and ``9cdf09bb...b2c38c``) with the testbench's new cases,
        signed off by signoff-bench-14 (``runs/bench-cases.rst``)
    * - 1.5
-     - 036860b
+     - 784e1ed
      - ``lupus_eft``, route-ring-b
      - ``make gds``
-     - release run not made; signoff-record-15 (036860b)
-     - current release
+     - signoff-release-15, signoff-record-15 (036860b)
+     - as signoff-release-15 itself, from a clean checkout with ``build/`` empty, with final
+       DEF SHA-256 ``80fbf617...29b0d4``, that of route-ring-b; current release
 
 Releases 1.2 and 1.4 are ECO'd databases, which ``make eco`` built in ``build/eco`` after
 the database that they start from. Main builds release 1.5 with ``make gds``. Release 1.3
@@ -72,8 +75,8 @@ signoff-record, whose inputs they share, and built the rest.
 Figures at sign-off
 -------------------
 
-Each column gives the figures of the release run and of the own checks beside it, and
-for 1.5, whose release run has not been made, those of its record run. Releases
+Each column gives the figures of the release run and of the own checks beside it. For 1.5
+the record run signoff-record-15 measured the same figures, faults aside. Releases
 1.2 and 1.4 are ECO'd databases (``lupus_eft-eco``), and the same runs gave ``lupus_eft``
 the figures of 1.1 and 1.3 again, record check 16 of 16. Slacks are in ps, power in mW at
 TT on the workload.
@@ -94,21 +97,21 @@ TT on the workload.
      - signoff-release-12
      - signoff-release-13
      - signoff-release-14
-     - signoff-record-15 (record run)
+     - signoff-release-15
    * - Sign-off
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 31 passed (``lupus_eft`` 29)
      - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 31 passed (``lupus_eft`` 30)
-     - SIGNOFF PASS (29 passed) (record run)
+     - SIGNOFF PASS, 30 passed
    * - Function
      - bench 16 of 16
      - bench 16 of 16
      - HELD as an ECO, patched bench 16 of 16, faults 3 of 3
      - HELD in ``rtl/``, bench 16 of 16, faults 3 of 3
      - HELD and SPAWN_OFF, patched bench 16 of 16, faults 3 of 3
-     - HELD and SPAWN_OFF in ``rtl/``, ring repairs, bench 16 of 16, faults 18 of 18
+     - HELD and SPAWN_OFF in ``rtl/``, ring repairs, bench 16 of 16, faults 26 of 26
    * - Setup at SS, func and shift
      - +84.0, +802.5
      - +80.2, +801.9

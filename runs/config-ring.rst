@@ -229,6 +229,13 @@ Runs
      - 036860b, the same build, nothing else running
      - ``make signoff SIGNOFF_FLAGS=--record``
      - SIGNOFF PASS, 29 passed: bench 16 of 16, gatesim 24 of 24, mutants 28 of 30 and 19 of 20 (survivors 7, 9 and 104), faults 18 of 18, drc, lvs, setup +81.2 ps, hold +3.7 ps, 97.34 mW; own checks 10 of 10; wrote the rows of lupus_eft in runs/signoff.csv; 92 minutes
+   * - signoff-release-15
+     - 784e1ed, a clean clone with ``build/`` empty, nothing else running
+     - ``make signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed: every stage built again from synthesis to the final DEF of
+       route-ring-b (SHA-256 ``80fbf617...29b0d4``); record 16 of 16, faults 26 of 26 (the 18
+       of the record run and the 8 wider corner bounds with ``release = true``), the other
+       figures those of signoff-record-15; own checks 10 of 10; 101 minutes; release 1.5
 
 Sign-off excerpt
 ----------------
@@ -277,3 +284,44 @@ signoff-record-15, check summary and worst paths (``build/signoff-full/report.js
    setup/shift/SS: 0.77872 ns (at least 0), u_config_ring.u_node.load_data[33]$_DFFE_PP_/QN to u_config_ring.cfg_age3[14]$_DFFE_PP_/D
    port_skew/func/SS/clk: 0.030331 ns (at most 0.05), u_update.warp.warp_data_q[66]$_DFF_P_/CLK at 0.3408, mean 0.3711; 0 of 195 port registers over
    slew/func/TT: 27.489 ps (at most 60), u_sequencer.stage_y[3][3]$_DFFE_PP_/CLK; 0 of 15513 pins over
+
+signoff-release-15, check summary (``build/signoff-full/report.json`` and the run's log). Its
+worst paths and figures are those of signoff-record-15 above:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  placement    4 of 4 items passed, 91 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  structure    7 of 7 items passed, 98 s
+   PASS  grid         7 of 7 items passed, 132 s
+   PASS  equiv        6 of 6 items passed, 429 s
+   PASS  crossings    8 of 8 items passed, 533 s
+   PASS  lvs          7 of 7 items passed, 917 s
+   PASS  bench        16 of 16 items passed, 984 s
+   PASS  coverage     3 of 3 items passed, 992 s
+   PASS  macros       11 of 11 items passed, 1229 s
+   PASS  electrical   13 of 13 items passed, 1484 s
+   PASS  parasitics   3 of 3 items passed, 1492 s
+   PASS  corners      11 of 11 items passed, 1496 s
+   PASS  slack        36 of 36 items passed, 1497 s
+   PASS  rtl          7 of 7 items passed, 2008 s
+   PASS  power        4 of 4 items passed, 2654 s
+   PASS  exceptions   3 of 3 items passed, 2933 s
+   PASS  constrained  19 of 19 items passed, 2934 s
+   PASS  clocks       16 of 16 items passed, 2935 s
+   PASS  sdc          23 of 23 items passed, 2935 s
+   PASS  routing      6 of 6 items passed, 3184 s
+   PASS  ir           2 of 2 items passed, 3288 s
+   PASS  gatesim      24 of 24 items passed, 3865 s
+   PASS  drc          3 of 3 items passed, 4062 s
+   PASS  mutants      2 of 2 items passed, 4311 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       26 of 26 items passed, 1757 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS lupus_eft: 30 passed; not applicable: frozen, antenna, rebuilt, levels

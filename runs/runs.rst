@@ -738,3 +738,14 @@ that configuration at commit 27f6ab3.
      - not read
      - 0
      - 37,792 (sign-off)
+   * - signoff-release-15
+     - 784e1ed (a clean clone, ``build/`` empty)
+     - ``make signoff SIGNOFF_FLAGS=--release``: every stage built again from synthesis, final
+       DEF SHA-256 equal to route-ring-b's; SIGNOFF PASS (30 passed), record 16 of 16,
+       faults 26 of 26, own checks 10 of 10, 101 minutes; release 1.5
+     - +81.2 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - not read
+     - 0
+     - 37,792 (sign-off)
