@@ -531,8 +531,8 @@ event accepted after ``w + 100`` sees the new one. The window is that of ``ORIGI
 to check. With the nominal
 clocks the load takes 43 or 44 cycles (four ``ring_clk`` cycles and three or four ``clk``
 cycles after the byte is sampled). A write that lands while the load of an earlier one
-runs waits for it, so the load of the last of several writes takes up to 63 cycles when
-their frames follow back to back and up to 73 when they are one idle cycle apart. That
+runs waits for it, so the load of the last of several writes takes up to 64 cycles when
+their frames follow back to back and up to 74 when they are one idle cycle apart. That
 leaves room for synchronizers that resolve late.
 
 Resets

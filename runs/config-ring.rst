@@ -101,8 +101,7 @@ phases of ``ring_clk`` against ``clk`` and runs of 1 to 9 writes, gave these cyc
      - 43 or 44
 
 With one idle cycle the writes come every 50 ns and a load cycle takes about 66 ns, so each
-load waits for the one before until a write lands ahead of a snapshot. "Lupus-EFT
-interface" gave 63 cycles as the worst case before, which left this out. The simulation
+load waits for the one before until a write lands ahead of a snapshot. The simulation
 is not in the repository, and it was not run on the old RTL.
 
 Layout
